@@ -82,10 +82,17 @@ $(BANK_DIR)/stamp/cts: FORCE
 $(BANK_DIR)/5_1_cts.odb: $(BANK_DIR)/4_place.odb $(BANK_DIR)/stamp/cts
 	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs_bank/cts.tcl > $(BANK_DIR)/5_1_cts.log 2>&1
 
-$(BANK_DIR)/stamp/route: FORCE
-	@$(call stamp,route,,flow/fqs_bank/route.tcl flow/fqs_bank/eco_macro_track.tcl $(BANK_SDC))
+$(BANK_DIR)/stamp/grt: FORCE
+	@$(call stamp,grt,,flow/fqs_bank/grt.tcl $(BANK_SDC))
 
-$(BANK_DIR)/5_2_route.odb: $(BANK_DIR)/5_1_cts.odb $(BANK_DIR)/stamp/route
+# global route and the repair on its routes
+$(BANK_DIR)/5_1_grt.odb: $(BANK_DIR)/5_1_cts.odb $(BANK_DIR)/stamp/grt
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs_bank/grt.tcl > $(BANK_DIR)/5_1_grt.log 2>&1
+
+$(BANK_DIR)/stamp/route: FORCE
+	@$(call stamp,route,,flow/fqs_bank/route.tcl)
+
+$(BANK_DIR)/5_2_route.odb: $(BANK_DIR)/5_1_grt.odb $(BANK_DIR)/stamp/route
 	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs_bank/route.tcl > $(BANK_DIR)/5_2_route.log 2>&1
 
 $(BANK_DIR)/stamp/finish: FORCE
@@ -124,7 +131,7 @@ runs/fqs_bank_place.png: $(BANK_DIR)/4_place.odb flow/fqs_bank/picture.py
 runs/fqs_bank_route.png: $(BANK_DIR)/6_final.odb flow/fqs_bank/picture.py
 	$(PYTHON_EXE) flow/fqs_bank/picture.py $(BANK_DIR)/6_final.def $@
 
-.PHONY: synth floorplan pins pdn place bank-picture bank-cts bank-route bank-final bank-route-picture
+.PHONY: synth floorplan pins pdn place bank-picture bank-cts bank-grt bank-route bank-final bank-route-picture
 synth: $(BANK_DIR)/1_synth.v
 floorplan: $(BANK_DIR)/2_floorplan.odb
 pins: $(BANK_DIR)/3_pins.odb
@@ -133,6 +140,7 @@ place: $(BANK_DIR)/4_place.odb
 bank-place: $(BANK_DIR)/4_place.odb
 bank-picture: runs/fqs_bank_place.png
 bank-cts: $(BANK_DIR)/5_1_cts.odb
+bank-grt: $(BANK_DIR)/5_1_grt.odb
 bank-route: $(BANK_DIR)/5_2_route.odb
 bank-final: $(BANK_DIR)/6_final.gds
 bank-route-picture: runs/fqs_bank_route.png
@@ -146,6 +154,32 @@ ci-bank: $(BANK_DIR)/ci_checks.txt
 
 model:
 	if [ -f model/Makefile ]; then $(MAKE) -C model; fi
+
+# sign-off of both levels from a clean checkout: each level to GDS, the command on each, then the
+# project's own checks; every part runs, and the target fails at the end if any part failed
+SIGNOFF_JOBS ?= 8
+SIGNOFF_BANK ?= build/signoff/fqs_bank
+SIGNOFF_TOP ?= build/signoff/fqs
+
+signoff_verdict = signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(2).log; \
+	tail -n 1 $(2).log | grep -q '^SIGNOFF PASS'
+
+.PHONY: signoff signoff-run top-route-picture
+top-route-picture: runs/fqs_route.png
+
+signoff:
+	$(MAKE) bank-final bank-route-picture
+	$(MAKE) top-views
+	$(MAKE) top-final top-route-picture
+	$(MAKE) signoff-run
+
+signoff-run:
+	@mkdir -p build/signoff; failed=""; \
+	{ $(call signoff_verdict,signoff/fqs_bank.toml,$(SIGNOFF_BANK)); } || failed="$$failed fqs_bank"; \
+	{ $(call signoff_verdict,signoff/fqs.toml,$(SIGNOFF_TOP)); } || failed="$$failed fqs"; \
+	$(MAKE) own-checks SIGNOFF_BANK=$(SIGNOFF_BANK) SIGNOFF_TOP=$(SIGNOFF_TOP) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: both levels SIGNOFF PASS, own checks pass"
 
 # the CI checks, as .ci/run calls them
 .PHONY: ci

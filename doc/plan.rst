@@ -237,6 +237,13 @@ through ``fqs_clock_gate`` (``ICGx1_ASAP7_75t_R``). The test enable is tied
 to ``scan_en``, and the synchronous reset forces every enable, so a reset
 reaches every flip-flop behind a closed gate.
 
+A gate's enable must come from registers or shallow logic, because the gate
+is clocked ahead of the flip-flops it feeds. The partition's output register
+therefore opens on every retire, stale ones included, and ``out_valid``
+alone says whether ``out_entry`` holds a dispatched entry. Its first enable,
+the dispatch decision, comes from the SRAM read data and missed setup by
+32 ps at the partition's global route.
+
 Credit loops
 ------------
 

@@ -11,6 +11,8 @@ export TOP_SDC
 BANK_VIEWS = $(BANK_DIR)/views
 BANK_LEF = $(BANK_VIEWS)/fqs_bank.lef
 BANK_LIB = $(BANK_VIEWS)/fqs_bank_ss.lib
+BANK_LIB_FF = $(BANK_VIEWS)/fqs_bank_ff.lib
+BANK_GDS ?= $(BANK_DIR)/6_final.gds
 
 OPENROAD_TOP_PYTHON = PYTHONPATH=flow/fqs openroad -no_splash -exit -threads $(THREADS) -python
 
@@ -30,7 +32,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamp/synth
 
 top-synth: $(TOP_DIR)/1_synth.v
 
-TOP_ENV = MACRO_LEF_FILES="$(BANK_LEF)" MACRO_LIB_FILES="$(BANK_LIB)"
+TOP_ENV = MACRO_LEF_FILES="$(BANK_LEF)" MACRO_LIB_FILES="$(BANK_LIB)" MACRO_FAST_LIB_FILES="$(BANK_LIB_FF)"
 
 $(TOP_DIR)/stamp/floorplan: FORCE | $(BANK_LEF)
 	@$(call top_stamp,floorplan,$(VT_FLAVOURS),flow/fqs/floorplan.py flow/fqs/scan.py flow/common/platform.tcl $(BANK_LEF))
@@ -56,7 +58,7 @@ top-pins: $(TOP_DIR)/3_pins.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 
 # partition views from its newest database: the abstract and one timing model per corner
-BANK_ABSTRACT_SOURCE ?= $(firstword $(wildcard $(BANK_DIR)/6_final.odb $(BANK_DIR)/4_place.odb $(BANK_DIR)/3_pdn.odb))
+BANK_ABSTRACT_SOURCE ?= $(firstword $(wildcard $(BANK_DIR)/6_final.odb $(BANK_DIR)/5_1_cts.odb $(BANK_DIR)/4_place.odb $(BANK_DIR)/3_pdn.odb))
 BANK_VIEW_LIBS = $(MACRO_LIB_FILES)
 
 $(TOP_DIR)/stamp/views: FORCE
@@ -96,11 +98,55 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_2_scan.odb $(TOP_DIR)/stamp/place
 
 top-place: $(TOP_DIR)/4_place.odb
 
+# clock tree, routing and fill at both corners, against the partition's slow and fast views
+$(TOP_DIR)/stamp/cts: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
+	@$(call top_stamp,cts,,flow/fqs/cts.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+
+$(TOP_DIR)/5_1_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_DIR)/stamp/cts
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/cts.tcl > $(TOP_DIR)/5_1_cts.log 2>&1
+
+$(TOP_DIR)/stamp/grt: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
+	@$(call top_stamp,grt,,flow/fqs/grt.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+
+# global route and the repair on its routes
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_cts.odb $(TOP_DIR)/stamp/grt
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/grt.tcl > $(TOP_DIR)/5_1_grt.log 2>&1
+
+$(TOP_DIR)/stamp/route: FORCE
+	@$(call top_stamp,route,,flow/fqs/route.tcl)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/stamp/route
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_2_route.log 2>&1
+
+$(TOP_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
+	@$(call top_stamp,finish,,flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+
+# fill and the hand-off netlist, DEF and parasitics beside the database
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/stamp/finish
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/finish.tcl > $(TOP_DIR)/6_final.log 2>&1
+
+# the partition's cell takes its layout from the partition's own GDS; with BANK_GDS empty it stays an
+# empty cell, which GDS_ALLOW_EMPTY must then name
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/fqs/gds.py $(BANK_GDS)
+	$(TOP_ENV) CELL_GDS_FILES="$(BANK_GDS_FILES)" PARTITION_GDS_FILES="$(BANK_GDS)" \
+	  $(PYTHON_EXE) flow/fqs/gds.py $(TOP_DIR)/6_final.def $@ > $(TOP_DIR)/6_final_gds.log 2>&1
+
+.PHONY: top-cts top-grt top-route top-final top-route-picture
+top-cts: $(TOP_DIR)/5_1_cts.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.gds
+
 # picture of the placed top, from its DEF
 runs/fqs_place.png: $(TOP_DIR)/4_place.odb flow/fqs/picture.py
 	MACRO_LEF_FILES="$(BANK_LEF)" $(PYTHON_EXE) flow/fqs/picture.py $(TOP_DIR)/4_place.def $@
 
 top-picture: runs/fqs_place.png
+
+runs/fqs_route.png: $(TOP_DIR)/6_final.odb flow/fqs/picture.py
+	MACRO_LEF_FILES="$(BANK_LEF)" $(PYTHON_EXE) flow/fqs/picture.py $(TOP_DIR)/6_final.def $@
+
+top-route-picture: runs/fqs_route.png
 
 # floorplan and scan targets on the placed top
 top-check: $(TOP_DIR)/4_place.odb

@@ -46,9 +46,11 @@ module fqs_bank_output (
   end
 
   // output register
+  // The gate opens on every retire, stale ones too, since dispatch comes from the read data and is
+  // too late for a clock gate's enable. The entry is read only while out_valid is high.
   fqs_clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (dispatch | ~rst_n),
+    .enable      (retire_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
   );
