@@ -25,6 +25,13 @@ lef = "build/fqs_bank/views/fqs_bank.lef"
 gds = "build/fqs_bank/6_final.gds"
 lib = { slow = "build/fqs_bank/views/fqs_bank_ss.lib", typical = "build/fqs_bank/views/fqs_bank_tt.lib", fast = "build/fqs_bank/views/fqs_bank_ff.lib" }
 
+# rst_n is the only asynchronous input; in shift mode it is held high
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "reset from outside, asynchronous to clk (interface, Reset); two flip-flops in u_reset_sync"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -19,6 +19,14 @@ PIN_PITCH = 0.336
 GROUP_GAP = 2.016
 PIN_WIDTH = 0.024
 PIN_DEPTH = 0.192
+M5_PITCH = 0.048
+
+# The M5 supply straps of the grid (VSS then VDD, 0.12 um wide, 0.072 apart, every 2.7 um from 0.3 um
+# into the core) reach the north edge, so no pin may stand on them or within 0.1 um of them.
+STRAP_PITCH = 2.7
+STRAP_OFFSET = 0.3 - 0.06
+STRAP_PAIR = 0.312
+STRAP_CLEARANCE = 0.1
 
 tech = Tech()
 design = Design(tech)
@@ -48,24 +56,43 @@ left_over = sorted(set(ports) - placed)
 if left_over:
     raise SystemExit(f"pins: no place for {left_over}")
 
-# the clock sits at the middle of the edge, the groups west and east of it
 die = block.getDieArea()
 width = die.xMax() / micron
 top = die.yMax() / micron
+first_strap = block.getCoreArea().xMin() / micron + STRAP_OFFSET
+
+
+def clear_of_straps(x):
+    reach = STRAP_CLEARANCE + PIN_WIDTH / 2
+    start = first_strap + round((x - first_strap) / STRAP_PITCH) * STRAP_PITCH
+    return all(not (strap - reach < x < strap + STRAP_PAIR + reach)
+               for strap in (start - STRAP_PITCH, start, start + STRAP_PITCH))
+
+
+def step(x, direction):
+    x += direction * PIN_PITCH
+    while not clear_of_straps(x):
+        x += direction * M5_PITCH
+    return x
+
+
+# the clock sits at the middle of the edge, the groups west and east of it
 middle = round(width / 2 / PIN_PITCH) * PIN_PITCH + 0.012
+while not clear_of_straps(middle):
+    middle += M5_PITCH
 clock = GROUPS.index(["clk"])
 positions = {"clk": middle}
 x = middle
 for members in reversed(sequence[:clock]):
     x -= GROUP_GAP - PIN_PITCH
     for name in reversed(members):
-        x -= PIN_PITCH
+        x = step(x, -1)
         positions[name] = x
 x = middle
 for members in sequence[clock + 1:]:
     x += GROUP_GAP - PIN_PITCH
     for name in members:
-        x += PIN_PITCH
+        x = step(x, 1)
         positions[name] = x
 if min(positions.values()) < 1.0 or max(positions.values()) > width - 1.0:
     raise SystemExit(f"pins: {len(positions)} pins do not fit the {width:.1f} um edge")
