@@ -14,8 +14,10 @@ read_db $::env(INPUT)
 source $::env(RC_TCL)
 
 # fill every gap in the rows, taps stay
-# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L]
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires. The
+# placer wants a filler of each threshold flavour in the rows.
+set fillers [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R]
+filler_placement $fillers
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -28,7 +30,7 @@ check_power_grid -net VSS
 set output_root [file rootname $::env(OUTPUT)]
 write_db $::env(OUTPUT)
 write_def $output_root.def
-write_verilog -remove_cells [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_L] $output_root.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R] $output_root.v
 
 # extracted timing at each corner, each from its own parasitics
 define_process_corner -ext_model_index 0 X
