@@ -1,0 +1,52 @@
+Partition sign-off, first full run
+==================================
+
+``signoff run signoff/fqs_bank.toml --out build/signoff/fqs_bank -j 7
+--record`` ran whole on the routed partition of ``fqs_bank_route.rst``
+(commit 4ad42b0) in 19 minutes. Its verdict::
+
+    SIGNOFF FAIL fqs_bank (not signed off): 23 passed; failed: power, ir, parasitics, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every check of function, logic and layout but power passed: bench, gatesim
+(24 runs on both netlists), coverage (99.5% lines and branches), mutants
+(93.3% and 90.0%), equivalence, RTL match, structure, crossings, placement,
+macros, grid, routing, DRC (36 of 132 windows), LVS, and every timing check
+but electrical. Slack is met in both modes at every corner: +17.4 ps setup
+and +4.7 ps hold, with 20,350 timed endpoints.
+
+Misses
+------
+
+``parasitics``, ``power`` and ``ir`` fail on one cause::
+
+    fail SS: 91 of 26269 loaded nets have no or partial parasitics (unrouted or open?):
+      out_entry[0], out_entry[10], out_entry[11], out_entry[12], out_entry[13] and 86 more
+    error run: the parasitics do not fit the layout (pin out_entry[10]:14 not found)
+
+The 91 nets are the output ports ``out_entry`` and ``stat_next``, each
+driven straight by a flip-flop. Synthesis named each of those flip-flops
+after the port's net (``rename -wire -move-to-cell``), so the instance and
+the net have one name. In the extracted SPEF an inner node of the net
+(``out_entry[10]:14``) then reads as a pin of the flip-flop, the timer drops
+it, and the net counts as unannotated. Synthesis now leaves a flip-flop that
+drives an output port with a generated name.
+
+``electrical`` fails on two slew pins and on port buffers::
+
+    fail slew/func/SS: 2 pins over; worst _30908_/B 0.3598 ns (at most 0.32), _30831_/B 0.3323 ns (at most 0.32)
+    fail port_buffers: 6 ports meet logic with no buffer or pad between: adv_valid, cfg_shift[0],
+      cfg_shift[1], in_valid, out_credit and 1 more
+
+The placement stage now buffers every input and output port, and the repair
+at global route keeps 15 ps of slew margin.
+
+Not judged
+----------
+
+``power`` and ``ir`` gave no figure, so the partition's power and static
+drop are unknown from this run. The DRC deck ran on 36 of the die's 132
+windows, and 18,314 markers of 10 rules that stock blocks also break were
+not judged. The SRAM has no layout, so DRC and LVS take it as its LEF pins.
+The mutant survivors 21, 99 and 105 are the ones that ``mutants.rst``
+lists.
