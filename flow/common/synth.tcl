@@ -66,8 +66,10 @@ memory_map
 opt_clean -purge
 
 # flops keep the names of their registers
+# A flop that drives an output port keeps a generated name, since a cell named like the port's net
+# makes the extracted SPEF ambiguous (its nodes read as pins of the cell).
 splitnets
-yosys rename -wire -move-to-cell t:\$_*DFF*
+yosys rename -wire -move-to-cell t:\$_*DFF* o:* %ci1 t:\$_*DFF* %i %d
 dfflibmap {*}$liberty_args {*}$dont_use
 opt
 

@@ -35,9 +35,18 @@ report_tns -max
 report_tns -min
 
 # repair on the global routes
-# The hold margin is smaller than at the tree, since these parasitics follow the routes.
-repair_design
+# The hold margin is smaller than at the tree, since these parasitics follow the routes. The slew
+# margin covers the step to extracted wires, which left two pins over the limit.
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_folder/congestion_repaired.rpt
+
+# hold once more on the new routes
+# Rerouting the repaired nets lengthens the SRAM clock branch, and the SRAMs' inputs then miss hold.
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement

@@ -5,8 +5,9 @@ read_sdc $::env(BANK_SDC)
 set_routing_layers -signal M2-M5 -clock M2-M5
 set_dont_use $::env(DONT_USE_CELLS)
 
-# electrical repair on the global placement, then legal placement
+# a buffer at every port, then electrical repair on the global placement and legal placement
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 optimize_mirroring
