@@ -73,3 +73,52 @@ and ``_30831_/B`` by 12.3 ps) and 217 ps of setup skew as
 ``report_clock_skew`` counts it, clock gates included. The figures of the
 finish stage come from OpenROAD's own extraction and timer. The sign-off
 figures are in ``fqs_bank_signoff.rst``.
+
+Second pass
+-----------
+
+The first sign-off run (``fqs_bank_signoff.rst``) called for three changes,
+made at commit 3699d77: flip-flops that drive an output port keep generated
+names, every port is buffered at placement, and the repair at global route
+keeps 15 ps of slew margin. The partition was rebuilt from synthesis with
+them (``make THREADS=10 bank-route``, then ``bank-final``).
+
+Its global route then missed hold by 9.7 ps at FF on the far ring SRAM's
+write address once the repaired nets were rerouted, since the SRAM clock
+branch grew from its estimate (``clkbuf_macro_4`` took 75 ps at FF). Hold is
+now repaired once more on the new routes, which added 60 buffers and left
++10.4 ps of hold and -5.0 ps of setup at global route.
+
+The detailed route ended after 55 iterations with two violations on one
+net, ``net3507``, a write-data net shared by two state SRAMs, whose M4 wire
+at the pins of the mirrored ``u_state.g_state_ram[2]`` reaches 0.2 um into
+the SRAM's obstruction::
+
+    violation type: Short
+      srcs: inst:u_state.g_state_ram\[2\].u_ram.u_macro net:net3507
+      bbox = (67.2850, 12.5280) - (67.4980, 12.5520) on Layer M4
+
+A scripted ECO stage that destroyed that net's wires and routed again was
+tried and stopped: with ``global_route -start_incremental`` and
+``-end_incremental`` around the change, the detailed router took every net
+in again, had 127 violations after its first iteration and needed 8 minutes
+an iteration. The partition was finished from the routed database with the
+two violations, and the ECO stage was dropped from the flow.
+
+==============================  ============  ============  ========  =========
+Stage (second pass)             Setup (SS)    Hold (FF)     Overflow  Area
+==============================  ============  ============  ========  =========
+placement, ideal clock          -0.025 ns
+clock tree, repaired            +0.009 ns     +0.008 ns
+global route, before repair     -0.036 ns     -0.017 ns     0
+global route, repaired          -0.005 ns     +0.010 ns     0
+routed, extracted (finish)      +0.011 ns     +0.008 ns               6,188 um2
+==============================  ============  ============  ========  =========
+
+The placement slack is lower than in the first pass because the new input
+buffers sit on the configuration inputs, which drive the bucket compare;
+the tree stage's repair recovered it. The tree took 2,335 hold buffers
+(1,353 in the first pass). After routing 22 pins exceed the 320 ps slew
+limit at SS, worst ``_30877_/B`` at 491.7 ps: two single-fanout OA21x2
+outputs and a BUFx5 that drives 27 loads (``net3540``). The slew margin at
+global route did not prevent them.

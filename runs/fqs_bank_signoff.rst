@@ -50,3 +50,32 @@ windows, and 18,314 markers of 10 rules that stock blocks also break were
 not judged. The SRAM has no layout, so DRC and LVS take it as its LEF pins.
 The mutant survivors 21, 99 and 105 are the ones that ``mutants.rst``
 lists.
+
+Second run
+----------
+
+The same command ran whole on the second pass of ``fqs_bank_route.rst``
+(commit 3699d77) in 13 minutes::
+
+    SIGNOFF FAIL fqs_bank (not signed off): 25 passed; failed: routing, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Parasitics, power and IR now pass, as do the port buffers. Slack is met in
+both modes at every corner (+11.5 ps setup, +8.2 ps hold). The workload
+gives 54.4 mW for one partition, with the SRAMs at the 1.5 mW each that the
+configuration states, and a static drop of 0.27% (1.87 mV) on a supply fed
+over its 129 M5 pin shapes, against the limit of 1.0%. Coverage, mutants,
+bench, gatesim, equivalence, DRC and LVS pass as before.
+
+The two misses, both in ``signoff/pending``::
+
+    fail rules/Short/M4: 2 in .../routing/violations.txt: inst:u_state.g_state_ram[2].u_ram.u_macro
+      and net3507 at 67.392 12.540 um, inst:u_state.g_state_ram[2].u_ram.u_macro and net3507 at 67.392 26.316 um
+    fail slew/func/SS: 35 pins over; worst _30877_/B 0.4917 ns (at most 0.32), _30758_/B 0.4071 ns (at most 0.32)
+
+The shorts are the two router violations that the detailed route left. The
+slew misses come from long nets that the repair at global route did not
+buffer, so the next pass needs a wire-length bound in repair or an ECO of
+the routed database. Both chains of this netlist shift clean
+(``scripts/scan_shift.py --level bank``), and scripts/measure_utilization.py
+gives 51.9% of the core for cells.

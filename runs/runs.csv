@@ -9,3 +9,8 @@ fqs_place_a,fqs,4_place,-0.430,-21.730,,,,,ideal clock; SS; partition views from
 fqs_place_b,fqs,4_place,0.003,0.000,,,,,after the advance controller's RTL changes; build/fqs
 fqs_place_c,fqs,4_place,0.005,0.000,,,,,regions re-sized from the measured growth: west 48.4% spine 37.4% east 43.2% placed; build/fqs_util
 fqs_bank_place_grid,fqs_bank,4_place,0.054,0.000,,,,,macro row on the M4 tracks; build/fqs_bank_grid
+fqs_bank_grt_e,fqs_bank,5_1_grt,-0.016,-0.029,0.003,0,,,output register gated by retire; build/fqs_bank_rtlfix
+fqs_bank_route_e,fqs_bank,5_2_route,,,,0,51,,stopped after four iterations; every violation at north-edge pins on the M5 straps
+fqs_bank_route_f,fqs_bank,6_final,0.017,0.000,0.005,0,0,6080,pins clear of the straps; commit 4ad42b0; 51 iterations; two slew pins
+fqs_bank_signoff_1,fqs_bank,signoff,0.017,0.000,0.005,0,0,6080,SIGNOFF FAIL: parasitics power ir electrical; 23 checks passed
+fqs_bank_route_g,fqs_bank,6_final,0.011,0.000,0.008,0,2,6188,commit 3699d77; second hold repair after reroute; 2 router violations on net3507; 22 slew pins; ECO reroute stopped
