@@ -105,18 +105,24 @@ $(TOP_DIR)/stamp/cts: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 $(TOP_DIR)/5_1_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_DIR)/stamp/cts
 	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/cts.tcl > $(TOP_DIR)/5_1_cts.log 2>&1
 
+# the global router's overflow iterations and the detailed router's last iteration
+TOP_GRT_ITERATIONS ?= 10
+TOP_ROUTE_ITERATIONS ?= 64
+
 $(TOP_DIR)/stamp/grt: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
-	@$(call top_stamp,grt,,flow/fqs/grt.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+	@$(call top_stamp,grt,$(TOP_GRT_ITERATIONS),flow/fqs/grt.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
 
 # global route and the repair on its routes
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_cts.odb $(TOP_DIR)/stamp/grt
-	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/grt.tcl > $(TOP_DIR)/5_1_grt.log 2>&1
+	$(TOP_ENV) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) INPUT=$< OUTPUT=$@ \
+	  $(OPENROAD) flow/fqs/grt.tcl > $(TOP_DIR)/5_1_grt.log 2>&1
 
 $(TOP_DIR)/stamp/route: FORCE
-	@$(call top_stamp,route,,flow/fqs/route.tcl)
+	@$(call top_stamp,route,$(TOP_ROUTE_ITERATIONS),flow/fqs/route.tcl)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/stamp/route
-	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_2_route.log 2>&1
+	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
+	  $(OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_2_route.log 2>&1
 
 $(TOP_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 	@$(call top_stamp,finish,,flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))

@@ -17,37 +17,40 @@ findings with the tests that cover them in `doc/design_review.rst`.
 
 ## Targets and results
 
-The figures come from runs of the RTL and flow as of commit 263b86e, the
-last change to the RTL. "Placed" figures use an ideal clock and the SRAM's
-typical-only timing view, so they are estimates. runs/runs.csv lists every
-decisive run, and runs/*.rst record them.
+The RTL is frozen at commit 7734c15: a later change to it needs a reason
+from a report, a review or a failing test, named in its commit. The figures
+below come from the runs named beside them. "Placed" figures use an ideal
+clock, and every figure that involves the SRAM uses its typical-only timing
+view. runs/runs.csv lists every decisive run, and runs/*.rst record them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Activations in per cycle | 4 | 4.000 | signoff bench, `+test=workload` (build/lead_bench) |
+| Activations in per cycle | 4 | 4.000 | signoff bench, `+test=workload` |
 | Dispatches per cycle | 4 | 4.000 | signoff bench, `+test=workload` |
 | Empty-bucket latency | 13 cycles at most | 11 cycles | signoff bench, `+test=latency` |
-| Partition cells | about 25,000 | 22,398 at `HEAD_DEPTH` = 6 | partition synthesis, runs/head_depth.csv |
+| Partition cells | about 25,000 | 22,367 synthesized at `HEAD_DEPTH` = 6 | partition sign-off, second run |
 | Top cells | about 16,000 | 15,835 | top synthesis (`make top-synth`) |
-| Partition setup slack at SS, placed | -0.059 ns or better | +0.054 ns | `make bank-place` (macro row on the M4 tracks) |
+| Partition setup and hold, routed | met at SS and FF | +0.011 ns setup, +0.008 ns hold (OpenROAD extraction) | runs/fqs_bank_route.rst, second pass |
+| Partition sign-off | SIGNOFF PASS | FAIL: 25 checks pass, routing (2 shorts) and electrical (35 slew pins) fail | runs/fqs_bank_signoff.rst, second run |
+| Partition IR drop | 1.0% at most | 0.27% | partition sign-off, second run |
 | Top setup slack at SS, placed | -0.059 ns or better | +0.005 ns | `make top-place` (build/fqs_util) |
-| Partition utilization | 52% routed | 49% placed | `make bank-place` |
+| Partition utilization | 52% routed | 52% (6,188 um2 of cells) | runs/fqs_bank_route.rst, second pass |
 | Top regions | 50% routed (second revision) | west 48.4%, spine 37.4% (open), east 43.2% placed | scripts/check_floorplan.py on `make top-place` |
 | Outline | about 2.4:1 | 535.7 x 217.1 um (2.47:1) | top floorplan |
-| SLVT share | 25% at most | 0% at both levels | scripts/measure_slvt.py |
-| Line and branch coverage | 90% | passed | signoff coverage (build/lead_mut) |
-| Mutants | signoff bars | passed, with survivors listed | signoff mutants (build/lead_mut) |
+| SLVT share | 25% at most | 0% in the routed partition, 0% in the top's clock-tree database | scripts/measure_slvt.py |
+| Line and branch coverage | 90% | 99.5% and 99.5% | signoff coverage, runs/fqs_bank_signoff.rst (also in CI) |
+| Mutants | signoff bars | 93.3% and 90.0%, survivors listed | signoff mutants, runs/mutants.rst |
 
-Closed: the specification, the protocol models, the reference model, the
-RTL at full size, the testbench (coverage and mutants in CI) and both levels
-through placement within the slack target.
+The partition is routed and streamed to GDS (runs/fqs_bank_route.png), and
+`signoff` has run whole on it twice. The first run failed parasitics, power,
+IR and electrical. The second pass carries the changes that it called for,
+and its run fails only routing (two shorts at one SRAM's pins) and
+electrical (slew on long nets).
+The top has a clock tree but no routing: its global route overflows along
+the spine, where every partition's pins meet (runs/fqs_route.rst). The
+design is not signed off, and signoff/pending lists what is open.
 
-Open: the partition has a clock tree (+0.021 ns setup at SS, +0.014 ns hold
-at FF) and a global route without overflow, but its detailed route has not
-finished, so no level has a GDS or a `signoff` verdict yet. The top has no
-clock tree or routing, and the second revision has not been started. The
-top's spine stays below its 50% utilization at placement, and
-signoff/pending lists the other open items. The design is not signed off.
+![Routed partition](runs/fqs_bank_route.png)
 
 ## Tools
 
@@ -64,6 +67,9 @@ kit comes from the OpenROAD flow's platform folder (`$FLOW_HOME`).
 | `make ci` | the CI checks (the test command) |
 | `make bank-place` | the partition from RTL through placement |
 | `make top-place` | the top from RTL through placement, with the partition's views |
+| `make bank-final` | the partition from RTL to its routed database, GDS, netlist and SPEF |
+| `make top-views` | the partition's LEF and its SS, TT and FF timing views, one corner a session |
+| `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks (outside CI) |
 | `make own-checks` | the project's own measurements on the newest databases |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `python3 -m pytest model` | the reference model's tests |
