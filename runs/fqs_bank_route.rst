@@ -122,3 +122,16 @@ the tree stage's repair recovered it. The tree took 2,335 hold buffers
 limit at SS, worst ``_30877_/B`` at 491.7 ps: two single-fanout OA21x2
 outputs and a BUFx5 that drives 27 loads (``net3540``). The slew margin at
 global route did not prevent them.
+
+Wire-length bound, not kept
+---------------------------
+
+Two runs tried to remove the slew misses with ``repair_design
+-max_wire_length 60``, since the offending nets cross the SRAM row and run
+about twice their span once routed (``_16805_``: 109.7 um of span, 212.2 um
+of wire). Applied at placement, the bound added 471 buffers, and the global
+route overflowed by 3,133 (M2 at 58.2%) and stopped. Applied only at global
+route, it added 1,027 buffers in 667 nets, took cell area to 6,321 um2 (53%
+of the core, over the 52% target) and left setup at -21.7 ps after repair,
+against -5.0 ps without it. Neither was taken further, and the flow keeps
+the second pass's settings.

@@ -14,3 +14,5 @@ fqs_bank_route_e,fqs_bank,5_2_route,,,,0,51,,stopped after four iterations; ever
 fqs_bank_route_f,fqs_bank,6_final,0.017,0.000,0.005,0,0,6080,pins clear of the straps; commit 4ad42b0; 51 iterations; two slew pins
 fqs_bank_signoff_1,fqs_bank,signoff,0.017,0.000,0.005,0,0,6080,SIGNOFF FAIL: parasitics power ir electrical; 23 checks passed
 fqs_bank_route_g,fqs_bank,6_final,0.011,0.000,0.008,0,2,6188,commit 3699d77; second hold repair after reroute; 2 router violations on net3507; 22 slew pins; ECO reroute stopped
+fqs_bank_grt_h,fqs_bank,5_1_grt,,,,3133,,,repair_design -max_wire_length 60 at placement (471 buffers); global route stopped on overflow; not kept
+fqs_bank_grt_i,fqs_bank,5_1_grt,-0.022,-0.042,0.010,0,,6321,repair_design -max_wire_length 60 at global route only (1027 buffers); 53% utilization; not kept
