@@ -33,8 +33,9 @@ view. runs/runs.csv lists every decisive run, and runs/*.rst record them.
 | Partition setup and hold, routed | met at SS and FF | +0.011 ns setup, +0.008 ns hold (OpenROAD extraction) | runs/fqs_bank_route.rst, second pass |
 | Partition sign-off | SIGNOFF PASS | FAIL: 25 checks pass, routing (2 shorts) and electrical (35 slew pins) fail | runs/fqs_bank_signoff.rst, second run |
 | Partition IR drop | 1.0% at most | 0.27% | partition sign-off, second run |
-| Top setup slack at SS, placed | -0.059 ns or better | +0.005 ns | `make top-place` (build/fqs_util) |
-| Partition utilization | 52% routed | 52% (6,188 um2 of cells) | runs/fqs_bank_route.rst, second pass |
+| Top setup slack at SS, placed | -0.059 ns or better | +0.004 ns with the routed partition's views | `make top-place`, runs/fqs_route.rst |
+| Top setup and hold after the tree | met at SS and FF | -0.170 ns setup (SS), +0.012 ns hold (FF) | `make top-cts`, runs/fqs_route.rst |
+| Partition utilization | 52% routed | 51.9% of the core | scripts/measure_utilization.py on the second pass |
 | Top regions | 50% routed (second revision) | west 48.4%, spine 37.4% (open), east 43.2% placed | scripts/check_floorplan.py on `make top-place` |
 | Outline | about 2.4:1 | 535.7 x 217.1 um (2.47:1) | top floorplan |
 | SLVT share | 25% at most | 0% in the routed partition, 0% in the top's clock-tree database | scripts/measure_slvt.py |
@@ -46,9 +47,11 @@ The partition is routed and streamed to GDS (runs/fqs_bank_route.png), and
 IR and electrical. The second pass carries the changes that it called for,
 and its run fails only routing (two shorts at one SRAM's pins) and
 electrical (slew on long nets).
-The top has a clock tree but no routing: its global route overflows along
-the spine, where every partition's pins meet (runs/fqs_route.rst). The
-design is not signed off, and signoff/pending lists what is open.
+The top has a clock tree but no detailed route: its global route keeps
+1,827 of overflow along the spine, where every partition's pins meet, and
+its timing on those routes is far from met (runs/fqs_route.rst). The top
+floorplan needs more horizontal routing room near the spine. The design is
+not signed off, and signoff/pending lists what is open.
 
 ![Routed partition](runs/fqs_bank_route.png)
 
