@@ -51,8 +51,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # reset
 # rst_n is asynchronous to clk and enters only the two-flop synchronizer in this mode. Its path to the
 # first stage is bounded (the pin lies about 100 um from the synchronizer) in place of a clocked check,
-# and it has no hold check. The input delay only gives the path a start on clk for the bound.
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# and it has no hold check. The input delay only gives the path a start on clk for the bound, so it
+# takes no reference register, whose clock latency would count into the bound.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
