@@ -105,7 +105,11 @@ The top floorplan needs horizontal room near the spine that the present plan
 lacks: a taller spine with routing channels, partition pins spread along
 more of their edge, or crossbar registers placed near their columns so that
 fewer nets run the spine's length. The strips sit at 56 to 63% after the
-hold cells, against the plan's 50%. ``rst_n``'s bound should not take the
-reference register's latency, the arbiter's clock gates need their enables
+hold cells, against the plan's 50%. The arbiter's clock gates need their enables
 from registers or a later tap, and the top's chains stitched by clock leaf
 would remove most of the hold cells.
+
+After this record, ``rst_n``'s input delay lost its reference register
+(commit dcf912f). Timed again on the clock-tree database with the SS views,
+the path to the synchronizer went from -181.5 ps to +356.4 ps against its
+500 ps bound. The top has not been rebuilt with it.
