@@ -389,6 +389,15 @@ clock tree, hold buffers and repair. The placer moves part of the crossbar's
 select logic from the spine into the west strip, so the spine's growth is
 negative.
 
+The spine is sized for routing rather than for its cells. Every west-east
+net of the crossbar and the merge runs along it, and over the partitions
+only M6 carries horizontal wires (the global router halves it there). On a
+spine of 4.05 um of rows the first global route kept 1,827 of overflow,
+1,035 of it within 10 um of the spine (runs/fqs_route.rst, first pass), so
+the spine has at least 40 rows (10.8 um), 11.88 um with its halos, under the
+plan's 12 um limit for channels. Its cells then fill about a fifth of its
+rows, which leaves the spine short of the 50% target (listed as open).
+
 =====================================  =====================================
 Item                                   Value
 =====================================  =====================================
@@ -396,12 +405,12 @@ partition ``wp`` x ``hp``              118.368 x 104.760 um
 edge margin ``e``, partition halo      1.08 um, 0.54 um
 column channel ``c``                   4.32 um
 top cells, synthesized                 15,878 (5,356 flip-flops), 2,702 um^2
-west strip ``ww`` (growth 117%)        14.20 um
-spine ``hs`` (growth -23%)             5.13 um (4.05 um of rows)
-east strip ``we`` (growth 33%)         15.44 um
-reserved east strip                    16.20 um (3.0%)
-die                                    535.7 x 217.1 um (2.47:1)
-second revision die                    519.5 x 217.1 um
+west strip ``ww`` (growth 117%)        13.88 um
+spine ``hs`` (40 rows for routing)     11.88 um (10.80 um of rows)
+east strip ``we`` (growth 33%)         14.96 um
+reserved east strip                    16.25 um (3.0%)
+die                                    534.8 x 223.6 um (2.39:1)
+second revision die                    518.6 x 223.6 um
 =====================================  =====================================
 
 The east strip is about twice the plan's first estimate because the merge

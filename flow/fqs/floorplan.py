@@ -25,6 +25,12 @@ EDGE = 1.08
 HALO = 0.54
 COLUMN_CHANNEL = 4.0
 WIDEST_CHANNEL = 12.0
+# rows of the spine at least: every west-east net of the crossbar and the merge runs along the spine, and
+# over the partitions only M6 (which the router halves there) carries horizontal wires, so the spine is
+# sized for routing rather than for its cells. The first global route on a 4.05 um spine left 1,827 of
+# overflow, 1,035 of it within 10 um of the spine; 40 rows make the spine 11.88 um with its halos, under
+# the 12 um limit of the plan.
+SPINE_ROUTING_ROWS = 40 * 0.27
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -168,7 +174,7 @@ bank_master = partitions[0].getMaster()
 partition_width = bank_master.getWidth() / micron
 partition_height = bank_master.getHeight() / micron
 spine_length = 4 * partition_width + 3 * COLUMN_CHANNEL + 2 * HALO
-spine_rows = snap_up(needed("spine") / spine_length, ROW_HEIGHT)
+spine_rows = max(snap_up(needed("spine") / spine_length, ROW_HEIGHT), SPINE_ROUTING_ROWS)
 spine = spine_rows + 2 * HALO
 if spine > WIDEST_CHANNEL:
     raise SystemExit(f"floorplan: the spine needs {spine:.2f} um, over the {WIDEST_CHANNEL} um limit")
