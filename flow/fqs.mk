@@ -3,7 +3,9 @@
 TOP_DIR ?= build/fqs
 TOP_RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 TOP_PERIOD_PS = 1176
-TOP_SYNTH_SCRIPT ?= flow/common/synth.tcl
+TOP_SYNTH_SCRIPT ?= flow/fqs/synth.tcl
+# registers that synthesis keeps as written, one flop a bit (the reset stage's copy for each unit)
+TOP_KEEP_REGISTERS = u_reset_sync.unit_rst_n
 TOP_SDC = constraints/fqs/func.sdc
 export TOP_SDC
 
@@ -21,12 +23,12 @@ top_stamp = STAMP_TEXT='$(strip $(2)) $(TOOL_VERSIONS)' flow/common/stamp.sh $(T
 .PHONY: top-synth top-views top-floorplan top-pins top-pdn top-place top-check
 
 $(TOP_DIR)/stamp/synth: FORCE
-	@$(call top_stamp,synth,$(VT_FLAVOURS) $(DONT_USE_CELLS) $(TOP_PERIOD_PS),\
+	@$(call top_stamp,synth,$(VT_FLAVOURS) $(DONT_USE_CELLS) $(TOP_PERIOD_PS) $(TOP_KEEP_REGISTERS),\
 	  $(TOP_RTL_FILES) $(TOP_SYNTH_SCRIPT) flow/common/platform.mk)
 
 # the partition stays a black box, so the netlist holds the top's own cells and eight bank instances
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamp/synth
-	DESIGN=fqs RTL_FILES="$(TOP_RTL_FILES)" BLACKBOXES=fqs_bank \
+	DESIGN=fqs RTL_FILES="$(TOP_RTL_FILES)" BLACKBOXES=fqs_bank SYNTH_KEEP_REGISTERS="$(TOP_KEEP_REGISTERS)" \
 	SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) SYNTH_NETLIST=$@ \
 	  yosys -c $(TOP_SYNTH_SCRIPT) > $(TOP_DIR)/1_synth.log 2>&1
 
@@ -112,10 +114,17 @@ TOP_ROUTE_ITERATIONS ?= 64
 $(TOP_DIR)/stamp/grt: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 	@$(call top_stamp,grt,$(TOP_GRT_ITERATIONS),flow/fqs/grt.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
 
-# global route and the repair on its routes
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_cts.odb $(TOP_DIR)/stamp/grt
+# global route, clock nets first
+$(TOP_DIR)/5_1_grt_route.odb: $(TOP_DIR)/5_1_cts.odb $(TOP_DIR)/stamp/grt
 	$(TOP_ENV) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) INPUT=$< OUTPUT=$@ \
-	  $(OPENROAD) flow/fqs/grt.tcl > $(TOP_DIR)/5_1_grt.log 2>&1
+	  $(OPENROAD) flow/fqs/grt.tcl > $(TOP_DIR)/5_1_grt_route.log 2>&1
+
+$(TOP_DIR)/stamp/grt_repair: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
+	@$(call top_stamp,grt_repair,,flow/fqs/grt_repair.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+
+# the repair on the global routes, in a session of its own
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt_route.odb $(TOP_DIR)/stamp/grt_repair
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/grt_repair.tcl > $(TOP_DIR)/5_1_grt.log 2>&1
 
 $(TOP_DIR)/stamp/route: FORCE
 	@$(call top_stamp,route,$(TOP_ROUTE_ITERATIONS),flow/fqs/route.tcl)

@@ -50,33 +50,40 @@ set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.1
 set report_folder [file dirname $::env(OUTPUT)]
 
-# Overflowing west-east nets move out of the spine by a few microns an iteration, so the overflow is
-# not cleared in the iterations given. The route is kept with its overflow, which is reported.
-global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
-    -congestion_report_file $report_folder/congestion.rpt -verbose
+# the clock nets first, alone, then every other net around them
+# Routed together, the router's congestion iterations moved clock nets through the crowded spine onto
+# detours over the partitions (three times their half-perimeter in total): a leaf read 272 ps and hold
+# -220 ps at FF. Every other signal net gives up its cell pins while the clock nets are routed, gets
+# them back inside an incremental route, and is routed around the clock nets' usage.
+set block [ord::get_db_block]
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        lappend held $iterm $net
+    }
+}
+foreach {iterm net} $held {
+    $iterm disconnect
+}
+puts "grt: [expr {[llength $held] / 2}] signal pins held back while the clock nets are routed"
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -verbose
+global_route -start_incremental
+foreach {iterm net} $held {
+    $iterm connect $net
+}
+# The route is kept with what overflow is left after the iterations, which is reported.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_folder/congestion.rpt \
+    -verbose
+
+# The estimator still lists every net whose pins were returned, and repair stops on that (EST-0104); a
+# placement estimate clears the list before the estimate from the global routes.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_corners "route: global route"
 
-# repair on the global routes
-# The hold margin is smaller than at the tree, since these parasitics follow the routes, and hold
-# repair may again take the HB delay cells. The slew margin covers the step to extracted wires.
-repair_design -slew_margin 15
-repair_timing -setup -setup_margin 5 -repair_tns 100
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-set_dont_use $delay_cells
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_folder/congestion_repaired.rpt
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_corners "route: repaired"
-report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded -digits 1
-report_checks -path_delay min -scenes ff -group_path_count 3 -format full_clock_expanded -digits 1
-report_clock_skew -setup
-report_clock_skew -hold
-
-report_design_area
+# The routes are written with the database, and the repair reads them in a session of its own: in this
+# one, after the incremental route, repair_design made no progress in eight minutes, while a fresh
+# session that read the same routes repaired 311 slew violations in under two.
 write_db $::env(OUTPUT)
+

@@ -70,7 +70,10 @@ seeds = {
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.getMaster().getType() == "CORE"]
 for unit, (box, anchor) in seeds.items():
     pattern = re.compile(rf"(^|\.){re.escape(unit)}\.")
-    members = [inst for inst in cells if pattern.search(inst.getName().replace("\\", ""))]
+    # the reset stage's copies for the partitions are left to the placer, which puts each near its
+    # partition's pin; only the synchronizer and its first stage start at the channel
+    members = [inst for inst in cells if pattern.search(inst.getName().replace("\\", ""))
+               and "unit_rst_n" not in inst.getName()]
     left, right = place(members, box, anchor)
     print(f"seed: {len(members)} cells of {unit} from x = {left:.1f} to {right:.1f} um")
 

@@ -1,0 +1,70 @@
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# slow and fast corners, each with the partition's own view
+define_corners ss ff
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_FAST_LIB_FILES)] {
+    read_liberty -corner ff $lib
+}
+
+read_db $::env(INPUT)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(RC_TCL)
+set_wire_rc -clock -layer M5
+
+# constraints first; port budgets follow the tree's mean arrival
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
+
+proc report_corners {stage} {
+    foreach corner {ss ff} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s: %s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $stage $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+    }
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M5 0.25
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.1
+set report_folder [file dirname $::env(OUTPUT)]
+
+# parasitics from the global routes that the database holds
+estimate_parasitics -global_routing
+report_corners "route: global route, read again"
+
+# repair on the global routes
+# The hold margin is smaller than at the tree, since these parasitics follow the routes, and hold
+# repair may again take the HB delay cells. The slew margin covers the step to extracted wires.
+repair_design -slew_margin 15
+repair_timing -setup -setup_margin 5 -repair_tns 100
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set_dont_use $delay_cells
+global_route -start_incremental
+# Repair puts long-wire buffers on the wires' paths, some over the partitions, which have no rows: the
+# nearest row may be half a partition (52 um, about 200 rows) away, beyond the default 100.
+detailed_placement -max_displacement {1000 400}
+global_route -end_incremental -allow_congestion -congestion_report_file $report_folder/congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_corners "route: repaired"
+report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes ff -group_path_count 3 -format full_clock_expanded -digits 1
+report_clock_skew -setup
+report_clock_skew -hold
+
+report_design_area
+write_db $::env(OUTPUT)
