@@ -95,11 +95,20 @@ $(BANK_DIR)/stamp/route: FORCE
 $(BANK_DIR)/5_2_route.odb: $(BANK_DIR)/5_1_grt.odb $(BANK_DIR)/stamp/route
 	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs_bank/route.tcl > $(BANK_DIR)/5_2_route.log 2>&1
 
+$(BANK_DIR)/stamp/eco: FORCE
+	@$(call stamp,eco,,flow/fqs_bank/eco.tcl flow/fqs_bank/extract.tcl flow/common/platform.tcl $(BANK_SDC))
+
+# slew repair on the extracted wires, and the router's markers routed again
+$(BANK_DIR)/5_3_eco.odb: $(BANK_DIR)/5_2_route.odb $(BANK_DIR)/stamp/eco
+	INPUT=$< OUTPUT=$(BANK_DIR)/5_2_route.spef $(OPENROAD) flow/fqs_bank/extract.tcl > $(BANK_DIR)/5_2_extract.log 2>&1
+	INPUT=$< OUTPUT=$@ SPEF=$(BANK_DIR)/5_2_route.spef DRC_REPORT=$(BANK_DIR)/route_drc.rpt \
+	  $(OPENROAD) flow/fqs_bank/eco.tcl > $(BANK_DIR)/5_3_eco.log 2>&1
+
 $(BANK_DIR)/stamp/finish: FORCE
 	@$(call stamp,finish,,flow/fqs_bank/finish.tcl $(BANK_SDC))
 
 # fill and the hand-off netlist, DEF and parasitics beside the database
-$(BANK_DIR)/6_final.odb: $(BANK_DIR)/5_2_route.odb $(BANK_DIR)/stamp/finish
+$(BANK_DIR)/6_final.odb: $(BANK_DIR)/5_3_eco.odb $(BANK_DIR)/stamp/finish
 	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs_bank/finish.tcl > $(BANK_DIR)/6_final.log 2>&1
 
 BANK_GDS_FILES = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
@@ -131,7 +140,7 @@ runs/fqs_bank_place.png: $(BANK_DIR)/4_place.odb flow/fqs_bank/picture.py
 runs/fqs_bank_route.png: $(BANK_DIR)/6_final.odb flow/fqs_bank/picture.py
 	$(PYTHON_EXE) flow/fqs_bank/picture.py $(BANK_DIR)/6_final.def $@
 
-.PHONY: synth floorplan pins pdn place bank-picture bank-cts bank-grt bank-route bank-final bank-route-picture
+.PHONY: synth floorplan pins pdn place bank-picture bank-cts bank-grt bank-route bank-eco bank-final bank-route-picture
 synth: $(BANK_DIR)/1_synth.v
 floorplan: $(BANK_DIR)/2_floorplan.odb
 pins: $(BANK_DIR)/3_pins.odb
@@ -142,6 +151,7 @@ bank-picture: runs/fqs_bank_place.png
 bank-cts: $(BANK_DIR)/5_1_cts.odb
 bank-grt: $(BANK_DIR)/5_1_grt.odb
 bank-route: $(BANK_DIR)/5_2_route.odb
+bank-eco: $(BANK_DIR)/5_3_eco.odb
 bank-final: $(BANK_DIR)/6_final.gds
 bank-route-picture: runs/fqs_bank_route.png
 

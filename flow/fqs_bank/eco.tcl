@@ -1,0 +1,230 @@
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# slow and fast corners; the macro has only a typical view, so it serves both
+define_corners ss ff
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner ff $lib
+}
+
+read_db $::env(INPUT)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(RC_TCL)
+set block [ord::get_db_block]
+
+# timing on the routed wires, extracted before this session
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(BANK_SDC)
+unset_case_analysis [get_ports scan_en]
+puts "eco: routed database"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# nets and macros under the router's last markers
+proc find_named {kind name} {
+    set object [[ord::get_db_block] find$kind $name]
+    if {$object eq "NULL"} {
+        set object [[ord::get_db_block] find$kind [string map {\\ {}} $name]]
+    }
+    return $object
+}
+if {![file exists $::env(DRC_REPORT)]} {
+    error "eco: router report $::env(DRC_REPORT) is missing"
+}
+set report [open $::env(DRC_REPORT)]
+set marked_nets {}
+set marked_macros {}
+foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} [read $report]] {
+    set nets {}
+    set macros {}
+    foreach {match kind name} [regexp -all -inline {(inst|net):(\S+)} $sources] {
+        if {$kind eq "net"} {
+            set net [find_named Net $name]
+            if {$net ne "NULL"} {
+                lappend nets $net
+            }
+        } else {
+            set inst [find_named Inst $name]
+            if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+                lappend macros $inst
+            }
+        }
+    }
+    lappend marked_nets {*}$nets
+    foreach net $nets {
+        foreach macro $macros {
+            dict set marked_macros "$net $macro" 1
+        }
+    }
+}
+close $report
+set marked_nets [lsort -unique $marked_nets]
+puts "eco: [llength $marked_nets] nets under router markers: [lmap net $marked_nets {$net getName}]"
+
+# cells and connections before the repair
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set connections [$net getName] [net_pins $net]
+    }
+}
+
+# global route follows the edits
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M5 0.25
+remove_fillers
+global_route -start_incremental
+
+# a buffer for macro pins under a marker
+# A net that joins several pins on one macro edge must leave through that macro's crowded pin
+# channel, and the router left its shorts there. Those pins get a buffer placed in the channel
+# beside them, so the long route ends at the buffer and only short stubs stay at the edge.
+set buffer_cell [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+foreach pair [dict keys $marked_macros] {
+    lassign $pair net macro
+    set load_pins {}
+    set pin_y 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm getInst] eq $macro} {
+            lappend load_pins $pin
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+    }
+    if {[llength $load_pins] == 0} {
+        continue
+    }
+    set macro_box [$macro getBBox]
+    set micron [$block getDbUnitsPerMicron]
+    if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set buffer_x [expr {[$macro_box xMax] / double($micron) + 1.0}]
+    } else {
+        set buffer_x [expr {[$macro_box xMin] / double($micron) - 1.0}]
+    }
+    set buffer_y [expr {$pin_y / [llength $load_pins] / $micron}]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $load_pins \
+        -location [list $buffer_x $buffer_y] -buffer_name macro_feed -net_name macro_feed
+    puts "eco: [llength $load_pins] pins of [$net getName] on [$macro getName] get a buffer at $buffer_x $buffer_y"
+}
+
+# repair on the extracted wires
+# New nets have no wires yet and are timed without any, so the slew margin is wider than at global
+# route. At 20 ps a BUFx5 that drives 24 loads across the SRAM row stayed 3 ps over the limit. The
+# hold margin keeps the routed database's 8 ps, since hold at the top is a few ps worse.
+repair_design -slew_margin 30
+repair_timing -hold -hold_margin 8 -max_buffer_percent 1
+
+# legalise the new and resized cells only
+set changed_insts {}
+set locked_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed_insts $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked_insts $inst
+    }
+}
+detailed_placement
+foreach inst $locked_insts {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+puts "eco: [llength $changed_insts] cells added or resized, [expr {[llength [$block getInsts]] - [dict size $masters]}] more cells"
+
+# nets to route again: those of new and resized cells, those whose pins changed, and the marked ones
+set touched_nets $marked_nets
+foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched_nets $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        lappend touched_nets $net
+    }
+}
+set touched_nets [lsort -unique $touched_nets]
+foreach net $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: wires of [llength $touched_nets] nets removed"
+global_route -end_incremental
+
+# estimated timing of the repaired netlist; finish reads it again on extracted wires
+puts "eco: repaired"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# detailed route of the nets without wires
+# Nets that keep their wires are left alone in the router's first iterations. A route that stops
+# on a pin without an access point (DRT-1231) gets that pin's net removed as well, and runs again.
+set report_folder [file dirname $::env(OUTPUT)]
+set route_log $report_folder/5_3_eco_route.log
+set drc_report $report_folder/eco_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+        tee -file $route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
+    } message]
+    if {!$failed} {
+        break
+    }
+    set handle [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {$message ne "DRT-1231" || $attempt == 3} {
+        error "eco: detailed route failed: $message"
+    }
+    foreach {match pin} $pins {
+        set net [[find_named ITerm $pin] getNet]
+        puts "eco: $pin has no access point, net [$net getName] is routed again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+set handle [open $drc_report]
+set violations [regexp -all {violation type} [read $handle]]
+close $handle
+puts "eco: $violations router violations"
+report_design_area
+write_db $::env(OUTPUT)
