@@ -135,3 +135,46 @@ route, it added 1,027 buffers in 667 nets, took cell area to 6,321 um2 (53%
 of the core, over the 52% target) and left setup at -21.7 ps after repair,
 against -5.0 ps without it. Neither was taken further, and the flow keeps
 the second pass's settings.
+
+Third pass: scripted ECO on the routed database
+-----------------------------------------------
+
+The second pass's routed database (5_2_route.odb) went through a new stage,
+flow/fqs_bank/eco.tcl (commit c7d7600), before fill: parasitics extracted in
+a session of their own (flow/fqs_bank/extract.tcl, since extraction drops
+the router's patches), slew repair with a 30 ps margin and hold repair with
+8 ps on the extracted wires, and for each net under a router marker that
+joins several pins of one macro, one BUFx2 in the channel beside those pins.
+Unchanged cells stay locked through legalisation; the marked nets and every
+net whose pins changed lose their wires and are routed again incrementally.
+Run in build/fqs_bank_eco at 6 threads (44 min, 12.8 GB) and copied into
+build/fqs_bank. From its log::
+
+    eco: 1 nets under router markers: net3507
+    eco: 3 pins of net3507 on u_state.g_state_ram\[2\].u_ram.u_macro get a buffer at 68.598 18.924
+    [INFO RSZ-0034] Found 43 slew violations.
+    [INFO RSZ-0038] Inserted 50 buffers in 41 nets.
+    eco: 57 cells added or resized, 53 more cells
+    eco: wires of 103 nets removed
+    [INFO DRT-0199]   Number of violations = 1528.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 0.       (iteration 6)
+    worst slack max 11.74
+    worst slack min 7.33
+
+Routing net3507 again without the buffer (first try, 50 min) left the same
+two shorts at new places on the same SRAM edge: the router ran M5 over the
+macro and dropped vias into its M4 obstruction, which has no M5 blockage.
+A slew margin of 20 ps left 5 pins up to 3.2 ps over; 40 ps added about 200
+buffers and took hold to +5.7 ps. The router's first three iterations walk
+the whole partition although few nets changed (12 to 18 minutes each).
+
+==============================  ============  ============  =========  ============
+Third pass (ECO)                Setup (SS)    Hold (FF)     Slew pins  Area
+==============================  ============  ============  =========  ============
+routed, before the ECO          +0.011 ns     +0.008 ns     35         6,188 um2
+after the ECO, extracted        +0.012 ns     +0.007 ns     0          6,194 um2
+==============================  ============  ============  =========  ============
+
+The utilization is 51.95% of the 11,923 um2 core against 52%. The DRT-1231
+fallback in the script (removing the wires of a net whose pin has no access
+point, up to three times) never triggered and is untested.

@@ -79,3 +79,46 @@ buffer, so the next pass needs a wire-length bound in repair or an ECO of
 the routed database. Both chains of this netlist shift clean
 (``scripts/scan_shift.py --level bank``), and scripts/measure_utilization.py
 gives 51.9% of the core for cells.
+
+Third run: SIGNOFF PASS
+-----------------------
+
+The same command (``signoff run signoff/fqs_bank.toml --out
+build/signoff/fqs_bank -j 5 --record``) ran whole on the third pass of
+``fqs_bank_route.rst``, the routed database after the scripted ECO (commit
+c7d7600), in 21 minutes::
+
+    SIGNOFF PASS fqs_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+A run just before it, on the same layout, failed parasitics and gatesim on
+one net: the ECO's buffer and its output net were both named
+``macro_feed7027``, so the extracted SPEF and the written netlist could not
+tell them apart::
+
+    fail SS: 1 of 27475 loaded nets have no or partial parasitics (unrouted or open?): macro_feed7027
+    error final/build: yosys exited with 1: .../layout/final.v:125646: ERROR: Failed to detect width for identifier \macro_feed7027!
+
+eco.tcl now names the net ``macro_feed_out``; the database of this run had
+that one net renamed by a one-off script (no cell, wire or via changed),
+and the run was repeated whole. Its figures:
+
+======================================  ================================
+Figure                                  Third run
+======================================  ================================
+setup slack (worst, func SS)            +0.0117 ns
+hold slack (worst, func FF)             +0.0073 ns
+power (workload, TT)                    54.37 mW (49.66 mW of it SRAMs)
+static IR drop                          0.27% (1.87 mV), limit 1.0%
+router violations, DRC violations       0, 0
+utilization                             51.95%
+clock latency, skew (SS)                240 ps, 53 ps
+lines, branches                         99.5%, 99.5%
+mutants (all, control), own bench       93.3%, 90.0% (96.7% all with the top)
+======================================  ================================
+
+What signoff notes it did not judge stays as in the earlier runs: the DRC
+deck ran on 36 of 132 windows and 18,501 markers of 10 rules that stock
+blocks also break were not judged; the SRAM has no layout and a typical-only
+timing view, so DRC and LVS take it as its LEF pins and paths through it are
+estimates; the IR drop is static with ideal supplies on the partition's 129
+M5 pin shapes.

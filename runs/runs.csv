@@ -16,3 +16,5 @@ fqs_bank_signoff_1,fqs_bank,signoff,0.017,0.000,0.005,0,0,6080,SIGNOFF FAIL: par
 fqs_bank_route_g,fqs_bank,6_final,0.011,0.000,0.008,0,2,6188,commit 3699d77; second hold repair after reroute; 2 router violations on net3507; 22 slew pins; ECO reroute stopped
 fqs_bank_grt_h,fqs_bank,5_1_grt,,,,3133,,,repair_design -max_wire_length 60 at placement (471 buffers); global route stopped on overflow; not kept
 fqs_bank_grt_i,fqs_bank,5_1_grt,-0.022,-0.042,0.010,0,,6321,repair_design -max_wire_length 60 at global route only (1027 buffers); 53% utilization; not kept
+fqs_bank_eco_j,fqs_bank,6_final,0.0117,0.000,0.0073,0,0,6194,commit c7d7600; scripted ECO on the routed database: 50 slew buffers and one macro feed buffer; 0 router violations; 0 slew pins
+fqs_bank_signoff_3,fqs_bank,signoff,0.0117,0.000,0.0073,0,0,6194,SIGNOFF PASS; 27 checks passed; the ECO net renamed by a one-off script before the run (eco.tcl names it so now)

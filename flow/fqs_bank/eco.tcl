@@ -126,8 +126,10 @@ foreach pair [dict keys $marked_macros] {
         set buffer_x [expr {[$macro_box xMin] / double($micron) - 1.0}]
     }
     set buffer_y [expr {$pin_y / [llength $load_pins] / $micron}]
+    # the new net's name differs from the buffer's: a cell named like a net makes the extracted SPEF
+    # ambiguous, and sign-off then reads the net as unextracted
     insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $load_pins \
-        -location [list $buffer_x $buffer_y] -buffer_name macro_feed -net_name macro_feed
+        -location [list $buffer_x $buffer_y] -buffer_name macro_feed -net_name macro_feed_out
     puts "eco: [llength $load_pins] pins of [$net getName] on [$macro getName] get a buffer at $buffer_x $buffer_y"
 }
 
