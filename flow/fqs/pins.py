@@ -51,9 +51,14 @@ def on_track(value, track):
 
 
 def place(name, layer, x, y):
+    # the size is given as x and y: a pin on a horizontal layer runs in x, one on a vertical layer in y
+    # (the edge pins on M6 once stood 0.032 um wide across three tracks, and the router found no access
+    # point on any of them)
+    horizontal = tech.getDB().getTech().findLayer(layer).getDirection() == "HORIZONTAL"
+    size = (PIN_DEPTH, PIN_WIDTH) if horizontal else (PIN_WIDTH, PIN_DEPTH)
     design.evalTclString(
         f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}}"
-        f" -pin_size {{{PIN_WIDTH} {PIN_DEPTH}}} -force_to_die_boundary")
+        f" -pin_size {{{size[0]} {size[1]}}} -force_to_die_boundary")
 
 
 def place_lanes(lanes, x, top, bottom):
