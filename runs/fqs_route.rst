@@ -1,5 +1,12 @@
-Top clock tree and global route, first pass
-===========================================
+Top clock tree, global route and detailed route
+===============================================
+
+The first part records the first pass (clock tree and global route, no
+detailed route). The second part records the pass that reached the detailed
+route.
+
+First pass
+----------
 
 The top was rebuilt three times from its floorplan in this pass, since the
 partition's views were replaced twice (clock-tree database, then the routed
@@ -23,14 +30,14 @@ mean to 487 ps. The partitions hang on a branch of their own along the
 spine, tapped so that their registers (pin arrival plus the view's clock
 tree path) meet the top registers' mean.
 
-==========================================  ===========  ===========
+===========================================  ===========  ===========
 Arrival (placement wires)                    SS           FF
-==========================================  ===========  ===========
+===========================================  ===========  ===========
 top registers (5,385), min/mean/max          426/487/552  253/294/344
 partition clock pins                         331          197
 partition insertion from its view            166          98
 partition registers, implied                 498          295
-==========================================  ===========  ===========
+===========================================  ===========  ===========
 
 Hold repair with plain buffers stopped at the 30% cap (RSZ-0060, 7,872
 buffers, -65 ps left). With the HB delay cells freed for hold repair it
@@ -113,3 +120,137 @@ After this record, ``rst_n``'s input delay lost its reference register
 (commit dcf912f). Timed again on the clock-tree database with the SS views,
 the path to the synchronizer went from -181.5 ps to +356.4 ps against its
 500 ps bound. The top has not been rebuilt with it.
+
+Second pass: a taller spine, clock nets first, reset copies kept
+-----------------------------------------------------------------
+
+Three causes found on the first pass's databases were fixed, each judged at
+global route, with ``make THREADS=8 top-grt`` in build/fqs and one-off
+probes on copies of its clock-tree database (build/fqs_probe; scripts not
+kept, each a copy of flow/fqs/grt.tcl with the change named).
+
+Spine height (commit d62a748). The spine was four rows high (5.13 um) and
+1,035 of the 1,827 of overflow lay within 10 um of it. With 40 rows
+(11.88 um with halos, under the plan's 12 um limit) the same netlist and
+views routed with 186 of overflow and 994,566 of usage against 1,522,999::
+
+    Total          6140022        994566           16.20%            10 /  1 / 186
+    route: global route: ss setup wns -304.6 tns -39866.8, hold wns -202.8 tns -74096.2 ps
+    route: global route: ff setup wns 120.7 tns 0.0, hold wns -220.4 tns -136332.0 ps
+
+Clock nets on detours. On those routes a leaf buffer read 272.7 ps at FF
+for 20 sinks within 17 x 4 um, and its parent net (12 sinks, 110 um wide)
+had guides on M7 and M5 of about 600 um. Over all 893 clock nets the guides
+added up to 39,706 um against 12,719 um of half-perimeter: the congestion
+iterations moved clock nets out of the crowded spine over the partitions,
+since they are routed together with the signal nets. Three probes on the
+same clock-tree database:
+
+=====================================  ==========  ===========  ===========
+Probe                                  Overflow    Setup (SS)   Hold (FF)
+=====================================  ==========  ===========  ===========
+as above (FastRoute, clock M4-M7)      186         -304.6 ps    -220.4 ps
+CUGR (-use_cugr), 31 s                 6,756 wire  -678.7 ps    -253.2 ps
+clock nets allowed on M2-M7            187         -485.5 ps    -211.2 ps
+clock nets routed first, alone         188         -128.3 ps    -2.9 ps
+=====================================  ==========  ===========  ===========
+
+CUGR left 10,401 nets with overflow. The last row is now the flow
+(flow/fqs/grt.tcl): every other net gives up its cell pins, the clock nets
+are routed alone, and the rest are routed around them in an incremental
+route.
+
+One reset flop for every unit. The worst paths left ran from a flop named
+``g_column[0].u_xbar_column.rst_n`` through six buffers (1,030 ps) to clock
+gate enables in the east strip. Synthesis had merged the reset stage's
+copies for the units (``unit_rst_n``, one a unit in the RTL) into one flop,
+since they share their input. The top's synthesis script now keeps them
+(flow/fqs/synth.tcl, the partition's script plus that step); the copies for
+the partitions are left to the placer.
+
+Repair in a session of its own. With the routes from the clock-first
+route, repair_design made no progress in eight minutes in the routing
+session, while a fresh session that read the same routes from the database
+repaired 311 slew violations in under two and setup from -116.7 to -8.4 ps
+in about four. The stage is split (5_1_grt_route.odb, then 5_1_grt.odb).
+
+Result at commit 0510da1, build/fqs::
+
+    cts: ss top registers 5412 min 447.0 mean 540.5 max 602.6 ps
+    cts: ss setup wns -8.9 tns -16.1, hold wns 18.3 tns 0.0 ps
+    cts: ff setup wns 235.5 tns 0.0, hold wns -22.4 tns -66.9 ps
+    Total          6138298       1096315           17.86%             8 /  0 / 191
+    route: global route: ss setup wns -190.7 tns -8026.8, hold wns 5.3 tns 0.0 ps
+    route: global route: ff setup wns 155.5 tns 0.0, hold wns -23.6 tns -106.9 ps
+    route: repaired: ss setup wns -53.4 tns -108.2, hold wns 20.3 tns 0.0 ps
+    route: repaired: ff setup wns 170.1 tns 0.0, hold wns -6.5 tns -199.2 ps
+
+The worst path after repair is ``act_valid[2]`` to the advance controller
+at the centre channel, 250 um from its pin: a hold cell at the port
+(105 ps) and wire buffers that legalisation moved off the partitions
+(148 and 140 ps). The top has 27,315 cells without taps (5,055 of them
+hold delay cells).
+
+Edge pins on their side. The first detailed route stopped at once with
+DRT-0074 (no access point) on all 793 pins of the west and east edges: the
+pin script gave them 0.032 um in x and 0.192 um in y, across three M6
+tracks, since place_pin reads the size as x and y. flow/fqs/pins.py now
+turns pins on a horizontal layer. This pass's database was not rebuilt from
+the pins: a script turned the 793 pin shapes on 5_1_grt.odb about their
+centres (same tracks) and the detailed route ran on that copy
+(5_1_grt_pins.odb), outside make. A clean build places them so from the
+start.
+
+Detailed route
+--------------
+
+The detailed route (flow/fqs/route.tcl at 10 threads, on the copy with the
+turned pins) ran from 20:14 to 21:38 and was stopped in its third
+iteration, since its violations fell too slowly to finish within the
+session::
+
+    [INFO DRT-0199]   Number of violations = 35008.    (iteration 0, 35 min)
+    [INFO DRT-0199]   Number of violations = 12991.    (iteration 1, 30 min)
+        Completing 80% with 10664 violations.          (iteration 2)
+
+Of the 12,991 after the second iteration, 12,060 lay between y = 100 and
+120 um, the spine and its edges, and 3,465 in the 50 um next to the west
+edge; by type 5,760 end-of-line keep-outs, 2,797 shorts, 1,848 metal
+spacing and 1,283 end-of-line spacing, on M4 (4,999), M2 (3,812) and M3
+(2,080). The spine holds the crossbar's select logic and every partition
+pin, and the global route had left 191 of overflow there. A detailed route
+was started only with that overflow left, against the rule of judging at
+global route first, to reach a routed database in this session.
+
+Routed database and GDS
+-----------------------
+
+The route was run again on the same copy with its last iteration bounded
+(``ROUTE_ITERATIONS=1``, 11 threads, 50 minutes) and gave the same counts,
+35,008 and then 12,991 violations. Fill, the hand-off files and the GDS
+(flow/fqs/finish.tcl and gds.py, run outside make on this database) took
+three minutes::
+
+    finish: ss setup wns -151.9 tns -1234.5, hold wns 21.8 tns 0.0 ps
+    finish: ff setup wns 167.4 tns 0.0, hold wns -18.7 tns -442.4 ps
+    gds: fqs_bank from build/fqs_bank/6_final.gds, 87 cells shared with the top, 0 vias renamed
+    gds: build/fqs/6_final.gds written, 125 cells
+
+Setup is 98 ps worse than on the repaired global routes, as the router's
+detours and unresolved shorts in the spine lengthen the wires there. The
+partition cell in the GDS is the signed-off partition (third pass).
+runs/fqs_route.png draws the routed top's cells (the script draws no wires).
+
+What the next pass needs
+------------------------
+
+The spine is the limit at every stage: its rows hold the crossbar's select
+logic and the merge logic that the placer moves there, and the pins of all
+eight partitions and every west-east net meet it. The next floorplan should
+keep part of the spine free of cells as routing channels (or lower its cell
+density by a placement blockage), bring the crossbar's registers to their
+columns, and be judged at global route with no overflow before any detailed
+route. The top carries 5,055 hold delay cells; in the first pass about 80%
+of them fixed scan hops between clock branches, so stitching the top's
+chains by clock leaf after the tree should remove most of them (not
+counted in this pass).

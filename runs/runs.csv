@@ -18,3 +18,7 @@ fqs_bank_grt_h,fqs_bank,5_1_grt,,,,3133,,,repair_design -max_wire_length 60 at p
 fqs_bank_grt_i,fqs_bank,5_1_grt,-0.022,-0.042,0.010,0,,6321,repair_design -max_wire_length 60 at global route only (1027 buffers); 53% utilization; not kept
 fqs_bank_eco_j,fqs_bank,6_final,0.0117,0.000,0.0073,0,0,6194,commit c7d7600; scripted ECO on the routed database: 50 slew buffers and one macro feed buffer; 0 router violations; 0 slew pins
 fqs_bank_signoff_3,fqs_bank,signoff,0.0117,0.000,0.0073,0,0,6194,SIGNOFF PASS; 27 checks passed; the ECO net renamed by a one-off script before the run (eco.tcl names it so now)
+fqs_grt_b,fqs,5_1_grt,-0.3046,-39.867,-0.2204,186,,,commit d62a748; spine of 40 rows; clock and signal nets routed together; clock nets on detours; repair not run
+fqs_grt_probe_c,fqs,5_1_grt,-0.1283,-4.315,-0.0029,188,,,probe on fqs_grt_b's clock-tree database: clock nets routed first, alone
+fqs_grt_d,fqs,5_1_grt,-0.0534,-0.108,-0.0065,191,,,commit 0510da1; clock nets first; reset copies kept; after repair in its own session (before repair -0.1907 / -0.0236)
+fqs_route_e,fqs,5_2_route,,,,,12991,,copy of fqs_grt_d with the 793 edge pins turned; detailed route stopped after 2 iterations (35008 then 12991 violations; 93% in the spine)

@@ -30,30 +30,41 @@ view. runs/runs.csv lists every decisive run, and runs/*.rst record them.
 | Empty-bucket latency | 13 cycles at most | 11 cycles | signoff bench, `+test=latency` |
 | Partition cells | about 25,000 | 22,367 synthesized at `HEAD_DEPTH` = 6 | partition sign-off, second run |
 | Top cells | about 16,000 | 15,835 | top synthesis (`make top-synth`) |
-| Partition setup and hold, routed | met at SS and FF | +0.011 ns setup, +0.008 ns hold (OpenROAD extraction) | runs/fqs_bank_route.rst, second pass |
-| Partition sign-off | SIGNOFF PASS | FAIL: 25 checks pass, routing (2 shorts) and electrical (35 slew pins) fail | runs/fqs_bank_signoff.rst, second run |
-| Partition IR drop | 1.0% at most | 0.27% | partition sign-off, second run |
-| Top setup slack at SS, placed | -0.059 ns or better | +0.004 ns with the routed partition's views | `make top-place`, runs/fqs_route.rst |
-| Top setup and hold after the tree | met at SS and FF | -0.170 ns setup (SS), +0.012 ns hold (FF) | `make top-cts`, runs/fqs_route.rst |
-| Partition utilization | 52% routed | 51.9% of the core | scripts/measure_utilization.py on the second pass |
-| Top regions | 50% routed (second revision) | west 48.4%, spine 37.4% (open), east 43.2% placed | scripts/check_floorplan.py on `make top-place` |
-| Outline | about 2.4:1 | 535.7 x 217.1 um (2.47:1) | top floorplan |
+| Partition setup and hold, routed | met at SS and FF | +0.0117 ns setup (SS), +0.0073 ns hold (FF) | partition sign-off, third run |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | runs/fqs_bank_signoff.rst, third run (after the routed ECO) |
+| Partition IR drop | 1.0% at most | 0.27% | partition sign-off, third run |
+| Top setup slack at SS, placed | -0.059 ns or better | +0.003 ns with the routed partition's views | `make top-place` at 0510da1 (4_place.log) |
+| Top setup and hold after the tree | met at SS and FF | -0.009 ns setup (SS), -0.022 ns hold (FF) | `make top-cts` at 0510da1, runs/fqs_route.rst, second pass |
+| Top global route | no overflow | 191 of overflow; -0.053 ns setup (SS), -0.007 ns hold (FF) after repair | `make top-grt` at 0510da1, runs/fqs_route.rst, second pass |
+| Top setup and hold, routed | met at SS and FF | -0.152 ns setup (SS), -0.019 ns hold (FF), OpenROAD extraction, 12,991 router violations left | finish of the second pass, runs/fqs_route.rst |
+| Partition utilization | 52% routed | 51.95% of the core | partition sign-off, third run |
+| Top regions | 50% routed (second revision) | west 39.6%, spine 31.3%, east 21.3% placed (open) | scripts/check_floorplan.py on `make top-place` at 0510da1 |
+| Outline | about 2.4:1 | 534.8 x 223.6 um (2.39:1) | top floorplan at d62a748 |
 | SLVT share | 25% at most | 0% in the routed partition, 0% in the top's clock-tree database | scripts/measure_slvt.py |
 | Line and branch coverage | 90% | 99.5% and 99.5% | signoff coverage, runs/fqs_bank_signoff.rst (also in CI) |
-| Mutants | signoff bars | 93.3% and 90.0%, survivors listed | signoff mutants, runs/mutants.rst |
+| Mutants | signoff bars | 93.3% and 90.0% by the partition's own bench (96.7% and 90.0% with the top's), survivors 21, 99, 105 listed | signoff mutants, runs/mutants.rst |
 
 The partition is routed and streamed to GDS (runs/fqs_bank_route.png), and
-`signoff` has run whole on it twice. The first run failed parasitics, power,
-IR and electrical. The second pass carries the changes that it called for,
-and its run fails only routing (two shorts at one SRAM's pins) and
-electrical (slew on long nets).
-The top has a clock tree but no detailed route: its global route keeps
-1,827 of overflow along the spine, where every partition's pins meet, and
-its timing on those routes is far from met (runs/fqs_route.rst). The top
-floorplan needs more horizontal routing room near the spine. The design is
-not signed off, and signoff/pending lists what is open.
+`signoff` has run whole on it three times. The first run failed
+parasitics, power, IR and electrical; the second pass carried the changes
+that it called for and failed only routing (two shorts at one SRAM's pins)
+and electrical (slew on long nets). A scripted ECO on the routed database
+(`flow/fqs_bank/eco.tcl`) cleared both, and the third run is SIGNOFF PASS
+(runs/fqs_bank_signoff.rst).
+The top's second pass has a spine sized for its west-east routing, its
+clock nets routed ahead of the rest, and the reset stage's per-unit copies
+kept apart (runs/fqs_route.rst): its global route keeps 191 of overflow,
+all of it in the spine, and setup misses by 53 ps at SS after repair. Its
+detailed route does not converge in the spine: 35,008 router violations
+after the first iteration and 12,991 after the second, 93% of them between
+the two partition rows. The routed database and its GDS therefore carry
+those violations (runs/fqs_route.rst, picture below).
+The design as a whole is not signed off, and signoff/pending lists what is
+open.
 
 ![Routed partition](runs/fqs_bank_route.png)
+
+![Routed top level, cells only](runs/fqs_route.png)
 
 ## Tools
 
