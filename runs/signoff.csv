@@ -1,4 +1,20 @@
 name,figure,value
+fqs,bench_activations_per_cycle,4
+fqs,bench_dispatches_per_cycle,4
+fqs,bench_empty_bucket_latency_cycles,11
+fqs,cell_area_um2,4495.31
+fqs,core_area_um2,117930
+fqs,die_area_um2,119563
+fqs,excepted_endpoints,4
+fqs,exceptions,7
+fqs,hold_slack_ns,-0.018686
+fqs,max_delays_ns,0.5
+fqs,period_ns,1.176
+fqs,power_mw,449.433
+fqs,setup_slack_ns,-0.151861
+fqs,synth_cells,15876
+fqs,timed_endpoints,24065
+fqs,wire_length_um,599916
 fqs_bank,bench_activations_per_cycle,4
 fqs_bank,bench_dispatches_per_cycle,4
 fqs_bank,bench_empty_bucket_latency_cycles,11

@@ -63,3 +63,9 @@ name = ["disp_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# a dispatched word is the accepted activation with type 0, so bits 1:0 of each dispatch lane are always 0
+[[allow]]
+what = "constant_output"
+names = ["disp_data[0]", "disp_data[1]", "disp_data[64]", "disp_data[65]", "disp_data[128]", "disp_data[129]", "disp_data[192]", "disp_data[193]"]
+reason = "bits 1:0 of a dispatched word are its type, which is always 0 (interface, Activation word: a dispatched word is the activation as it was accepted, with type 0)"

@@ -1,0 +1,110 @@
+Top sign-off, first run
+=======================
+
+``signoff run signoff/fqs.toml --out build/signoff/fqs -j 12 --record`` ran
+whole on the top's second pass: the routed database of runs/fqs_route.rst
+(12,991 router violations left, 93% of them in the spine), its GDS with the
+signed-off partition, and the partition's views written from that
+partition. It is the top's first sign-off run, and the layout is known to
+be dirty, so most of its misses were expected; each one stands in
+signoff/pending with its figure.
+
+Verdicts
+--------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 25 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  crossings    3 of 3 items passed, 60 s
+    FAIL  structure    5 of 6 items passed, 65 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  grid         7 of 7 items passed, 82 s
+    PASS  equiv        6 of 6 items passed, 84 s
+    PASS  macros       7 of 7 items passed, 94 s
+    PASS  bench        15 of 15 items passed, 98 s
+    PASS  coverage     3 of 3 items passed, 107 s
+    PASS  rtl          6 of 6 items passed, 132 s
+    FAIL  electrical   7 of 13 items passed, 158 s
+    PASS  parasitics   3 of 3 items passed, 159 s
+    PASS  corners      11 of 11 items passed, 160 s
+    FAIL  slack        26 of 30 items passed, 161 s
+    PASS  power        3 of 3 items passed, 415 s
+    PASS  gatesim      24 of 24 items passed, 418 s
+    FAIL  ir           0 of 2 items passed, 547 s
+    PASS  exceptions   3 of 3 items passed, 553 s
+    PASS  constrained  19 of 19 items passed, 553 s
+    FAIL  clocks       5 of 10 items passed, 554 s
+    PASS  sdc          20 of 20 items passed, 558 s
+    FAIL  routing      4 of 40 items passed, 627 s
+    FAIL  lvs          6 of 7 items passed, 668 s
+    PASS  mutants      2 of 2 items passed, 748 s
+    FAIL  drc          3 of 17 items passed, 1727 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF FAIL fqs (not signed off): 21 passed; failed: structure, routing, ir, drc, lvs, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+
+Misses
+------
+
+The tool's lines::
+
+    fail constant_output: 8 constant outputs not listed under [[allow]] what = "constant_output": disp_data[0], disp_data[128], disp_data[129], disp_data[192], disp_data[193] and 3 more
+    fail slew/func/SS: 24 pins over; worst _21201_/B 0.7807 ns (at most 0.32), _13978_/A 0.7805 ns (at most 0.32)
+    fail setup/func/SS: -0.15186 ns (at least 0), g_column[3].u_xbar_column.spine_grant[10]/QN to g_column[3].u_xbar_column.g_bank[1].u_gate.u_icg/ENA; 41 of 11723 endpoints miss, by 1.204 ns in all
+    fail output_setup/func/SS: -0.02248 ns (at least 0), u_reset_sync.sync_q/QN to act_ready[0]; 2 of 311 endpoints miss, by 0.03048 ns in all
+    fail hold/func/FF: -0.018686 ns (at least 0), g_lane[0].u_ingress.entry_q[133]/QN to g_lane[0].u_ingress.read_q[2]/SI; 133 of 11721 endpoints miss, by 0.457 ns in all
+    fail drop/VDD: 2.9821 % (at most 1.5), 20.9 mV at hold12334 (1.377, 113.13)
+    fail drop/VSS: 16.76 % (at most 1.5), 117 mV at place7718 (85.05, 106.38)
+    fail port_skew/func/SS/clk: 0.087019 ns (at most 0.0588), g_lane[6].u_ingress.write_q[1]/CLK at 0.6417, mean 0.5546; 50 of 1927 port registers over
+    fail slew/func/TT: 129.29 ps (at most 60), g_column[0].u_xbar_column.spine_entry[424]/CLK; 67 of 5412 pins over
+    fail shorts: 349 shorts: VDD to VSS to _00018_ to _00029_, _05417_ to _09871_ to clknet_leaf_42_clk_regs to net10439, ... and 344 more
+
+Routing fails 36 of its 40 items, one for each rule and layer of the
+router's violations (shorts, cut shorts, spacing, end-of-line). LVS traces
+349 shorts in the GDS, one of them joining VDD and VSS, which the router's
+shorts and cut shorts on the supply explain in part; the static drop of
+16.8% on VSS was computed on that layout and on a grid that was not
+changed when the spine grew to 40 rows, so it is not yet a figure of the
+grid alone.
+
+The constant outputs are bits 1:0 of each dispatch lane: a dispatched word
+is the accepted activation with type 0 (interface, "Activation word"). They
+are listed under ``[[allow]]`` in signoff/fqs.toml after this run, with that
+reason; ``signoff run signoff/fqs.toml --only structure`` then passed
+(7 of 7 items, "constant outputs that are listed: 8").
+
+DRC, run on 249 of the die's 1,242 windows, fails 14 of 17 rule items, all
+at the spine's rows: M4 bends and spacing (805, 600 and 1,009 markers), M5
+and M6 spacing (74 and 78), V3 (57) and V4 spacing (119). 163,380 markers of
+16 rules that stock blocks also break are not judged by the tool.
+
+Setup misses at the crossbar columns' clock-gate enables, whose gates are
+clocked ahead of the registers they feed; the output miss is ``act_ready``
+gated by the reset synchronizer at the centre channel, 250 um from the
+west edge. Hold misses are scan hops between clock branches at FF.
+
+Passed
+------
+
+Equivalence, gate-level simulation, bench (4.000 in and 4.000 out per
+cycle, latency 11), coverage, mutants, power (each partition at the
+54.37 mW of its own run; 449.4 mW in all for the workload), parasitics,
+corners, SDC, exceptions, crossings
+(the reset synchronizer), grid, placement and macros pass on this layout.
+
+Not judged here
+---------------
+
+The partitions are timed by their Liberty views, not flat (the project's
+flat timing, scripts/flat_timing.tcl, is the check for that). DRC and LVS
+take the SRAM as its LEF pins and trace the partition to its pins only.

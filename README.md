@@ -37,6 +37,7 @@ view. runs/runs.csv lists every decisive run, and runs/*.rst record them.
 | Top setup and hold after the tree | met at SS and FF | -0.009 ns setup (SS), -0.022 ns hold (FF) | `make top-cts` at 0510da1, runs/fqs_route.rst, second pass |
 | Top global route | no overflow | 191 of overflow; -0.053 ns setup (SS), -0.007 ns hold (FF) after repair | `make top-grt` at 0510da1, runs/fqs_route.rst, second pass |
 | Top setup and hold, routed | met at SS and FF | -0.152 ns setup (SS), -0.019 ns hold (FF), OpenROAD extraction, 12,991 router violations left | finish of the second pass, runs/fqs_route.rst |
+| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; structure (since listed), routing, DRC, LVS, IR, slack, clocks, electrical fail | runs/fqs_signoff.rst, first run |
 | Partition utilization | 52% routed | 51.95% of the core | partition sign-off, third run |
 | Top regions | 50% routed (second revision) | west 39.6%, spine 31.3%, east 21.3% placed (open) | scripts/check_floorplan.py on `make top-place` at 0510da1 |
 | Outline | about 2.4:1 | 534.8 x 223.6 um (2.39:1) | top floorplan at d62a748 |
@@ -58,7 +59,13 @@ all of it in the spine, and setup misses by 53 ps at SS after repair. Its
 detailed route does not converge in the spine: 35,008 router violations
 after the first iteration and 12,991 after the second, 93% of them between
 the two partition rows. The routed database and its GDS therefore carry
-those violations (runs/fqs_route.rst, picture below).
+those violations (runs/fqs_route.rst, picture below). `signoff` has run
+whole on that top once: SIGNOFF FAIL, 21 checks pass (among them
+equivalence, gate-level simulation, bench, coverage, mutants, power and
+levels), and structure, routing, DRC, LVS, IR, slack, clocks and
+electrical fail (runs/fqs_signoff.rst). Structure passed once the dispatch
+words' constant type bits were listed; every other miss is in
+signoff/pending with its figure.
 The design as a whole is not signed off, and signoff/pending lists what is
 open.
 
