@@ -108,3 +108,36 @@ Not judged here
 The partitions are timed by their Liberty views, not flat (the project's
 flat timing, scripts/flat_timing.tcl, is the check for that). DRC and LVS
 take the SRAM as its LEF pins and trace the partition to its pins only.
+
+The project's own checks
+------------------------
+
+``make own-checks`` ran after the sign-off runs of both levels, on the
+routed databases and the sign-off netlists and parasitics (log lines)::
+
+    utilization: region west   53.3% (11189 cells, 1645 of 3085 um2)   limit 50%   FAIL
+    utilization: region spine  39.9% (13136 cells, 2098 of 5265 um2)   limit 50%   pass
+    utilization: region east   25.8% (6589 cells, 857 of 3324 um2)     limit 50%   pass
+    utilization: spine height  11.880 um                               limit 12.0 um   pass
+    slvt: SLVT share 0.0% (0 of 27315)   limit 25%   pass
+    clock: insertion top func SS          467.3 to 641.8 ps, mean 554.6 ps over 5412 pins
+    clock: insertion partitions func SS   585.4 to 657.9 ps, mean 619.5 ps over 36792 pins
+    clock: skew both levels func SS       190.5 ps
+    clock: partition offset func SS       +64.9 ps   limit 58.8 ps (5% of the period)   FAIL
+    scan: PASS 2 chains
+    scan: PASS 16 chains
+    four_state: PASS
+    flat: func SS setup worst slack -245.0 ps   FAIL
+    flat: func SS hold worst slack -31.6 ps     FAIL
+    flat: func FF setup worst slack 131.2 ps    pass
+    flat: func FF hold worst slack -42.4 ps     FAIL
+    flat: shift SS hold worst slack -19.7 ps    FAIL
+    flat: shift FF hold worst slack -23.8 ps    FAIL
+    own-checks: FAIL utilization_top clock flat_func_SS flat_func_FF flat_shift_SS flat_shift_FF
+
+The "below 50%" regions pass the script, which holds each region to 50% at
+most; the specification's 50% is a target for the second revision, and the
+low spine and east figures stand in signoff/pending with the west's miss.
+Flat timing is worse than the top's sign-off slack (-245.0 against
+-151.9 ps at SS) because it adds the partitions' own paths and their real
+clock arrival, which is 64.9 ps later than the top's registers at SS.

@@ -29,7 +29,7 @@ view. runs/runs.csv lists every decisive run, and runs/*.rst record them.
 | Dispatches per cycle | 4 | 4.000 | signoff bench, `+test=workload` |
 | Empty-bucket latency | 13 cycles at most | 11 cycles | signoff bench, `+test=latency` |
 | Partition cells | about 25,000 | 22,367 synthesized at `HEAD_DEPTH` = 6 | partition sign-off, second run |
-| Top cells | about 16,000 | 15,835 | top synthesis (`make top-synth`) |
+| Top cells | about 16,000 | 15,876 synthesized (27,315 routed, 5,055 of them hold cells) | top sign-off, first run |
 | Partition setup and hold, routed | met at SS and FF | +0.0117 ns setup (SS), +0.0073 ns hold (FF) | partition sign-off, third run |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | runs/fqs_bank_signoff.rst, third run (after the routed ECO) |
 | Partition IR drop | 1.0% at most | 0.27% | partition sign-off, third run |
@@ -38,8 +38,10 @@ view. runs/runs.csv lists every decisive run, and runs/*.rst record them.
 | Top global route | no overflow | 191 of overflow; -0.053 ns setup (SS), -0.007 ns hold (FF) after repair | `make top-grt` at 0510da1, runs/fqs_route.rst, second pass |
 | Top setup and hold, routed | met at SS and FF | -0.152 ns setup (SS), -0.019 ns hold (FF), OpenROAD extraction, 12,991 router violations left | finish of the second pass, runs/fqs_route.rst |
 | Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; structure (since listed), routing, DRC, LVS, IR, slack, clocks, electrical fail | runs/fqs_signoff.rst, first run |
+| Flat timing, both levels | met | func SS -0.245 ns setup, -0.032 ns hold; FF -0.042 ns hold; shift hold -0.024 ns | scripts/flat_timing.tcl, runs/fqs_signoff.rst |
+| Clock across levels | partitions within 5% of the period of the top | +64.9 ps at SS (58.8 ps allowed), skew 190.5 ps | scripts/measure_clock.py, runs/fqs_signoff.rst |
 | Partition utilization | 52% routed | 51.95% of the core | partition sign-off, third run |
-| Top regions | 50% routed (second revision) | west 39.6%, spine 31.3%, east 21.3% placed (open) | scripts/check_floorplan.py on `make top-place` at 0510da1 |
+| Top regions | 50% routed (second revision) | routed west 53.3%, spine 39.9%, east 25.8% (open) | scripts/measure_utilization.py on the routed top, runs/fqs_signoff.rst |
 | Outline | about 2.4:1 | 534.8 x 223.6 um (2.39:1) | top floorplan at d62a748 |
 | SLVT share | 25% at most | 0% in the routed partition, 0% in the top's clock-tree database | scripts/measure_slvt.py |
 | Line and branch coverage | 90% | 99.5% and 99.5% | signoff coverage, runs/fqs_bank_signoff.rst (also in CI) |
