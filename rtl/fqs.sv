@@ -52,7 +52,7 @@ module fqs (
   logic                   start_done;
 
   logic [7:0][58:0]       spine_entry;
-  logic [7:0][7:0]        spine_grant;
+  logic [7:0]             spine_valid;
   logic [7:0]             bank_waiting;
 
   logic [7:0]             in_valid;
@@ -167,7 +167,7 @@ module fqs (
     .lane_grant   (lane_grant),
     .bank_credit  (in_credit),
     .spine_entry  (spine_entry),
-    .spine_grant  (spine_grant),
+    .spine_valid  (spine_valid),
     .bank_waiting (bank_waiting)
   );
 
@@ -176,8 +176,8 @@ module fqs (
       .clk         (clk),
       .rst_n       (unit_rst_n[RESET_COLUMN + c]),
       .scan_en     (scan_en),
-      .spine_entry (spine_entry),
-      .spine_grant (spine_grant[2*c +: 2]),
+      .spine_entry (spine_entry[2*c +: 2]),
+      .spine_valid (spine_valid[2*c +: 2]),
       .in_valid    (in_valid[2*c +: 2]),
       .in_entry    (in_entry[2*c +: 2])
     );

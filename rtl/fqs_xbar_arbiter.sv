@@ -10,7 +10,7 @@ module fqs_xbar_arbiter #(
   output logic [7:0]      lane_grant,
   input  logic [7:0]      bank_credit,
   output logic [7:0][58:0] spine_entry,
-  output logic [7:0][7:0] spine_grant,
+  output logic [7:0]      spine_valid,
   output logic [7:0]      bank_waiting
 );
 
@@ -27,6 +27,9 @@ module fqs_xbar_arbiter #(
     logic [7:0] pick;
     logic [2:0] winner;
     logic       granted;
+    logic [58:0] selected;
+    logic        bank_clk;
+    logic [58:0] entry_q;
 
     for (genvar i = 0; i < 8; i++) begin : g_request
       assign request[b][i] = lane_request[i] && lane_bank[i] == 3'(b);
@@ -53,15 +56,37 @@ module fqs_xbar_arbiter #(
       if (!rst_n) begin
         credit_q[b] <= 4'(IN_DEPTH);
         pointer_q[b] <= 3'd0;
-        spine_grant[b] <= 8'd0;
+        spine_valid[b] <= 1'b0;
       end else begin
         credit_q[b] <= credit_q[b] + {3'd0, bank_credit[b]} - {3'd0, granted};
         if (granted) begin
           pointer_q[b] <= winner + 3'd1;
         end
-        spine_grant[b] <= grant[b];
+        spine_valid[b] <= granted;
       end
     end
+
+    // The granted entry is selected here and registered per bank, so that only
+    // registered entries run along the spine to their column.
+    always_comb begin
+      selected = '0;
+      for (int i = 0; i < 8; i++) begin
+        selected = selected | (lane_entry[i] & {59{grant[b][i]}});
+      end
+    end
+
+    fqs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (granted || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      entry_q <= selected;
+    end
+
+    assign spine_entry[b] = entry_q;
 
     assign bank_waiting[b] = credit_q[b] != 4'(IN_DEPTH);
 
@@ -81,30 +106,15 @@ module fqs_xbar_arbiter #(
     end
   end
 
-  // lane data registers, driven along the spine
+  // lane grants back to the ingress heads
   for (genvar i = 0; i < 8; i++) begin : g_lane
-    logic [7:0]  column;
-    logic        lane_clk;
-    logic [58:0] lane_q;
+    logic [7:0] column;
 
     for (genvar b = 0; b < 8; b++) begin : g_column
       assign column[b] = grant[b][i];
     end
 
     assign lane_grant[i] = column != 8'd0;
-
-    fqs_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (lane_grant[i] || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      lane_q <= lane_entry[i];
-    end
-
-    assign spine_entry[i] = lane_q;
   end
 
 endmodule

@@ -56,3 +56,8 @@ min = 4.0
 [[goal]]
 figure = "bench_empty_bucket_latency_cycles"
 max = 13
+
+# outline at RTL freeze: partitions at 52% and the top's regions at 50% with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 120000

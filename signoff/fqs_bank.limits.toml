@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 52% utilization of the routed partition
+[[goal]]
+figure = "die_area_um2"
+max = 12450
