@@ -25,6 +25,8 @@ TOP_CHAINS = 16
 PARTITION_CHAINS = 2
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_\w+$")
+BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"^DFFHQNx\d_ASAP7_75t_\w+$")
 SYNCHRONIZER = re.compile(r"(^|\.)u_reset_sync\.sync_(meta|q)$")
 
@@ -46,7 +48,8 @@ class Check:
 
 
 def cells(block):
-    return [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    return [inst for inst in block.getInsts()
+            if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
 
 
 def blocks(block):
@@ -121,7 +124,8 @@ def check_utilization_partition(check):
     target = TARGETS["fqs_bank"]["utilization"]
     low = target / (1 + GROWTH[1])
     core = check.block.getCoreArea()
-    used = sum(area(check, [inst.getBBox()]) for inst in check.block.getInsts())
+    used = sum(area(check, [inst.getBBox()]) for inst in check.block.getInsts()
+               if inst.getMaster().getType() != "CORE_SPACER")
     share = used / area(check, [core])
     check.item("utilization/core", low <= share <= target,
                f"{share:.1%} placed (cells, taps and macros over the core), "
@@ -289,8 +293,12 @@ def check_orientation_partition(check):
                f"west half R0 and east half MY: {facing}")
 
 
-def continues_chain(net):
-    """Whether a net reaches a scan input or an output port through buffers and inverters alone."""
+def chain_links(net):
+    """Scan inputs, partition scan inputs and scan_out ports that a net reaches through buffers and inverters.
+
+    Functional loads of a scan net are passed over, so the link that goes on is found whatever else the net
+    drives; a flop's last QN often feeds the logic behind an output port as well as the chain's buffer."""
+    links = []
     pending = [net]
     seen = set()
     while pending:
@@ -298,44 +306,49 @@ def continues_chain(net):
         if net is None or net.getId() in seen:
             continue
         seen.add(net.getId())
-        if any(port.getIoType() == "OUTPUT" for port in net.getBTerms()):
-            return True
+        for port in net.getBTerms():
+            if port.getIoType() == "OUTPUT" and port.getName().startswith("scan_out["):
+                links.append(("port", port.getName(), None))
         for iterm in net.getITerms():
-            master = iterm.getInst().getMaster().getName()
-            if iterm.getMTerm().getName() == "SI" and SCAN_FLOP.match(master):
-                return True
-            if iterm.isInputSignal() and re.match(r"^(BUF|INV)x", master):
-                pending.append(iterm.getInst().getFirstOutput().getNet())
-    return False
+            if iterm.getIoType() != "INPUT":
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" and SCAN_FLOP.match(master.getName()):
+                links.append(("flop", inst, inst.findITerm("QN").getNet()))
+            elif master.isBlock() and pin.startswith("scan_in["):
+                output = inst.findITerm(pin.replace("scan_in", "scan_out"))
+                links.append(("partition", f"{inst.getName()}/{pin}", output.getNet() if output else None))
+            elif BUFFER.match(master.getName()) or INVERTER.match(master.getName()):
+                output = inst.getFirstOutput()
+                pending.append(output.getNet() if output else None)
+    return links
 
 
 def trace_chain(net):
-    """Scan flops from a net through SI and QN, across buffers, and the port that the chain reaches."""
-    members = []
-    seen = set()
-    while net is not None and net.getId() not in seen:
-        seen.add(net.getId())
-        following = None
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            if iterm.getMTerm().getName() == "SI" and SCAN_FLOP.match(inst.getMaster().getName()):
-                members.append(inst)
-                following = inst.findITerm("QN").getNet()
-                break
-        if following is None:
-            # a chain's last QN may also feed functional buffers, so take the buffer that goes on
-            # to a scan input or an output port
-            for iterm in net.getITerms():
-                master = iterm.getInst().getMaster()
-                if iterm.isInputSignal() and re.match(r"^(BUF|INV)x", master.getName()):
-                    candidate = iterm.getInst().getFirstOutput().getNet()
-                    if following is None or continues_chain(candidate):
-                        following = candidate
-        if following is None:
-            ports = [port.getName() for port in net.getBTerms() if port.getIoType() == "OUTPUT"]
-            return members, ports[0] if ports else None
-        net = following
-    return members, None
+    """Flops and partition chains from a scan_in net to the scan_out port that ends the chain, or the fault."""
+    flops = []
+    partitions = []
+    visited = set()
+    while True:
+        links = chain_links(net)
+        if len(links) != 1:
+            where = ", ".join(str(name if isinstance(name, str) else name.getName()) for _, name, _ in links)
+            return flops, partitions, None, f"after {len(flops)} flops reaches {where or 'nothing'}"
+        kind, name, net = links[0]
+        if kind == "port":
+            return flops, partitions, name, None
+        key = name if kind == "partition" else name.getId()
+        if key in visited:
+            return flops, partitions, None, f"loops back to {name if kind == 'partition' else name.getName()}"
+        visited.add(key)
+        if kind == "flop":
+            flops.append(name)
+        else:
+            partitions.append(name)
+        if net is None:
+            return flops, partitions, None, f"{name if kind == 'partition' else name.getName()} drives no net"
 
 
 def check_chains(check, level):
@@ -343,32 +356,39 @@ def check_chains(check, level):
     plain = [inst.getName() for inst in cells(check.block) if PLAIN_FLOP.match(inst.getMaster().getName())
              and not (level == "fqs" and SYNCHRONIZER.search(inst.getName().replace("\\", "")))]
     check.item("chains/replaced", flops and not plain, f"{len(flops)} scan flops, {len(plain)} plain flops {plain[:3]}")
-    if level == "fqs":
-        heads = []
-        for inst in sorted(blocks(check.block), key=lambda inst: inst.getName()):
-            for chain in range(PARTITION_CHAINS):
-                iterm = inst.findITerm(f"scan_out[{chain}]")
-                heads.append((f"{inst.getName()}/scan_out[{chain}]", iterm.getNet() if iterm else None))
-        expected_chains, extra = TOP_CHAINS, PARTITION_CHAIN
-    else:
-        heads = [(f"scan_in[{chain}]", check.block.findBTerm(f"scan_in[{chain}]").getNet())
-                 for chain in range(PARTITION_CHAINS)]
-        expected_chains, extra = PARTITION_CHAINS, 0
+    expected_chains = TOP_CHAINS if level == "fqs" else PARTITION_CHAINS
+    ports = [port for port in check.block.getBTerms() if re.match(r"^scan_in\[\d+\]$", port.getName())]
+    ports.sort(key=lambda port: bit(port.getName())[1])
     covered = set()
-    ends = []
+    crossed = []
+    faults = []
     lengths = []
-    for start, net in heads:
-        members, end = trace_chain(net)
+    for port in ports:
+        chain = bit(port.getName())[1]
+        members, partitions, end, fault = trace_chain(port.getNet())
         covered.update(inst.getId() for inst in members)
-        ends.append(end)
-        lengths.append(len(members) + extra)
-    good_ends = all(end and end.startswith("scan_out") for end in ends) and len(set(ends)) == len(ends)
-    check.item("chains/count", len(heads) == expected_chains and good_ends,
-               f"{len(heads)} chains, ends {sorted(set(str(end) for end in ends))[:4]}...")
+        crossed += partitions
+        lengths.append(len(members) + PARTITION_CHAIN * len(partitions))
+        if fault is None and end != f"scan_out[{chain}]":
+            fault = f"ends at {end}"
+        if fault is None and level == "fqs" and len(partitions) != 1:
+            fault = f"passes {len(partitions)} partition chains"
+        if fault:
+            faults.append(f"chain {chain} {fault}")
+    check.item("chains/count", len(ports) == expected_chains and not faults,
+               f"{len(ports)} chains from scan_in[k] to scan_out[k] of {expected_chains}, "
+               f"{len(faults)} broken {faults[:2]}")
+    if level == "fqs":
+        pins = {f"{inst.getName()}/scan_in[{chain}]" for inst in blocks(check.block)
+                for chain in range(PARTITION_CHAINS)}
+        once = set(crossed) == pins and len(crossed) == len(pins)
+        check.item("chains/partitions", once,
+                   f"{len(crossed)} partition chains crossed, {len(set(crossed))} of {len(pins)} distinct")
     missing = len(flops) - len(covered)
     check.item("chains/cover", missing == 0, f"{missing} scan flops on no chain")
     check.item("chains/length", lengths and max(lengths) <= LONGEST_CHAIN,
-               f"longest {max(lengths or [0])} flops{' with the partition share' if extra else ''}, "
+               f"longest {max(lengths or [0])} flops"
+               f"{f' with {PARTITION_CHAIN} for each partition chain' if level == 'fqs' else ''}, "
                f"limit {LONGEST_CHAIN}")
 
 
@@ -400,7 +420,7 @@ def report(check):
 
 
 def selftest(block):
-    """The checks must see a pin moved to the wrong side and a cell dropped into a keep-out."""
+    """The checks must see a pin moved to the wrong side, a cell dropped into a keep-out and a cut chain."""
     die = block.getDieArea()
     top = block.getName() == "fqs"
     port = next(port for port in signal_ports(block) if pin_boxes(port))
@@ -421,11 +441,21 @@ def selftest(block):
         macro = blocks(block)[0].getBBox()
         cell.setLocation(macro.xMax(), macro.yMin())
         expected = {"keepout/halo", "pins/north"}
+
+    # cut chain 0 at the scan input of its middle flop
+    members = trace_chain(block.findBTerm("scan_in[0]").getNet())[0]
+    if not members:
+        print("selftest: chain 0 holds no flop to cut")
+        return False
+    cut = members[len(members) // 2]
+    cut.findITerm("SI").disconnect()
+    expected |= {"chains/count", "chains/cover"}
+
     check = run(block)
     report(check)
     caught = expected & set(check.failed())
-    print(f"selftest: moved {port.getName()} to a wrong edge and {cell.getName()} into a keep-out, "
-          f"caught {sorted(caught)} of {sorted(expected)}")
+    print(f"selftest: moved {port.getName()} to a wrong edge, {cell.getName()} into a keep-out and cut SI of "
+          f"{cut.getName()}, caught {sorted(caught)} of {sorted(expected)}")
     return caught == expected
 
 
