@@ -208,3 +208,72 @@ Protocol models
        ``bar_req`` reads low. The pipeline keeps S0 at least four cycles after
        acceptance, which is exactly enough.
      - message model (timing rule); bench ``held``
+
+Top floorplan review
+--------------------
+
+The top floorplan was redesigned after the first routed top (per-bank entry
+selection in the west strip, a spine with pin bands free of rows, narrow
+column channels, the merge FIFOs held in the east strip) and reviewed again
+from the requirements and the new floorplan section alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - The strips need 22.5 um and 16.4 um at 50% with the planned growth,
+       and the area goal leaves 35.3 um, so both are planned at about 55%,
+       and the second revision adds its ECO buffers on top.
+     - serious
+     - The growth figures are upper bounds from a layout with about 5,000
+       hold cells for scan hops. The placed layout reads 31.7% west and
+       37.6% east, and the regions are judged on the routed layout of each
+       revision.
+     - scripts/measure_utilization.py on the routed top and on the second
+       revision
+   * - R24
+     - About 750 nets cross the busiest column cut against about 700 usable
+       spine tracks, so some run on M6 over the partitions, where there are
+       no rows for repeaters. An entry bit for bank 6 unrepeated over 363 um
+       of M6 has a slew of about 246 ps, past the 320 ps table edge at
+       about 413 um.
+     - serious
+     - Judged at global route: overflow, the nets routed over the
+       partitions and the slew after repair are read before the detailed
+       route starts.
+     - global route and repair of the top (runs/fqs_route.rst), sign-off
+       electrical check
+   * - R25
+     - The output credit from a merge FIFO 96 um off the spine to bank 0 runs
+       about 577 um, about 569 ps against the 529 ps input budget of
+       ``out_credit``.
+     - minor
+     - None in the plan. The top times the path against the partition's
+       timing view, so a miss shows in the top's slack.
+     - top sign-off slack; flat timing across both levels
+   * - R26
+     - The reserved strip was only a placement blockage, so the router could
+       detour through it, and the second revision would cut those wires.
+     - minor
+     - The global route closes M2 to M5 and M7 over the strip and leaves M6
+       open for the wires to the east pins.
+     - global route of the top (flow/fqs/grt.tcl); pin comparison of the
+       two revisions
+   * - R27
+     - The advance controller and reset stages were said to sit in the
+       centre channel, which has no rows.
+     - minor
+     - They start in the spine rows where those cross the centre channel.
+     - flow/fqs/seed.py, placed top
+   * - R28
+     - The width formula left out the margins and halos and stood in for the
+       reserved strip with a factor, 3.6 um less than the floorplan's die.
+     - minor
+     - The formula names every term.
+     - doc only

@@ -32,9 +32,10 @@ Unit                 Level       Function
                                  ``act_ready``, type decode
 ``fqs_config``       top         lane 0 configuration registers, stop and clear
 ``fqs_xbar_arbiter`` top         per-bank round robin over lanes, credit counter per
-                                 bank, registered grants and lane data
-``fqs_xbar_column``  top, 4      column ``c``: muxes and registers for banks ``2c``
-                                 and ``2c+1``
+                                 bank, the granted lane's entry selected and
+                                 registered per bank
+``fqs_xbar_column``  top, 4      column ``c``: registers for banks ``2c`` and
+                                 ``2c+1`` next to their pins
 ``fqs_merge``        top         one FIFO per bank, 8-to-4 round-robin merge
 ``fqs_dispatch``     top, 4      dispatch register and credit counter per lane
 ``fqs_advance``      top         gathers status, drives ``bar_req`` and
@@ -53,8 +54,8 @@ Cycle 0 is the cycle in which ``act_valid`` and ``act_ready`` are both high.
 =====  =====================================================================
 Cycle  Stage
 =====  =====================================================================
-1      ingress register, type and bank decode, arbitration
-2      grant and lane data registers, driven along the spine
+1      ingress register, type and bank decode, arbitration, entry selection
+2      bank entry registers in the west strip, driven along the spine
 3      column register, driven into the bank's ``in_valid`` and ``in_entry``
 4      TAS S0: bank input register, operation select, state read address
 5      TAS S1: state read data, forwarding, bucket and slot with this cycle's B,
@@ -368,56 +369,97 @@ The top holds the eight partitions in two rows of four. Bank ``k`` sits in
 column ``k >> 1`` (0 is west) and row ``k & 1`` (0 is north), and the north
 row is mirrored about the x axis, so every partition's pins face the spine
 between the rows and its clock pin sits at the same place. The top's own
-cells lie in three regions: the west strip (ingress, configuration and
-crossbar arbiter), the spine (column registers, advance controller and reset
-stages) and the east strip (merge and dispatch). A strip of 3% of the die
-width stays empty at the east edge under a placement blockage, so that the
-second revision can cede it by moving only the east pins.
+cells lie in three regions: the west strip (ingress, configuration, the
+crossbar arbiter with its per-bank entry selection and registers), the spine
+(column registers, the status minimum, advance controller and reset stages)
+and the east strip (merge FIFOs, merge and dispatch). A strip of 3% of the
+die width stays empty at the east edge under a placement blockage, so that
+the second revision can cede it by moving only the east pins.
+
+Wires across the spine
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every west-east net passes the partition columns, either along the spine or
+on M6 over the partitions, the only horizontal layer the top has there. The
+first plan sent the eight lane entries (472 bits) and the grants along the
+whole spine and selected each bank's entry at its column. Every lane bit then
+had eight taps spread over the spine, and with the bank outputs running east
+about 950 nets crossed each column cut. The spine was full of select logic,
+merge FIFOs that the placer moved to the partitions' output pins, and 1,650
+partition pins, and its detailed route stopped at 12,060 violations on M2 to
+M4 (runs/fqs_route.rst, runs/fqs_spine.rst).
+
+The arbiter now selects the granted lane's entry for each bank in cycle 1
+and registers it in the west strip, so only registered per-bank entries run
+east, each to one column, where the column register stands over the
+partition's input pins. The latency stays at 11 cycles. A cut between
+columns ``k - 1`` and ``k`` is crossed by the entries of the banks east of it
+and the outputs of the banks west of it, plus the broadcasts:
+
+==============================  ============  ===================================
+Nets                            Per bank      At a column cut ``k`` (1 to 3)
+==============================  ============  ===================================
+entry, valid, input credit      61            ``61 (8 - 2k)``
+output entry, valid, credit     61            ``61 * 2k``
+status flags to the centre      7             ``7 * 2k`` west of the centre
+status minimum (per column)     32 a column   ``32 k`` west of the centre
+B, shift, clear (broadcast)     39 in all     39
+==============================  ============  ===================================
+
+This gives about 580 nets at each of the three column cuts, against about
+950 before. The spine's own horizontal tracks are 247 on M4 and 185 on M6,
+plus about 150 on M2 in the two pin bands, so the rest run on M6 over the
+partition rows, each of which offers 1,637 M6 tracks before the straps and
+the router's own halving there. runs/fqs_spine.rst gives the measured counts.
+
+Regions
+~~~~~~~
 
 Each region is sized for its own cells at 50% of its row area once routed
 (R8). With ``A`` the region's synthesized area with scan flops and ``g`` its
 growth to the routed layout, the row area is ``A (1 + g) / 0.50`` plus 2% for
-taps and end caps. The spine runs along the four partitions and three
-channels, so its height is its area over that length, and the strips run
-the full core height:
+taps and end caps. A flip-flop belongs to the unit whose clock gate drives
+it, whatever output net synthesis named it after. The outline is capped by
+its goal of 120,000 um^2, and with the height set by the partitions the
+strips share the width that is left in proportion to their needs:
 
     H = 2 e + 2 hp + hs
-    W = (ww + 4 wp + 3 c + we) / 0.97
+    W = 2 e + 2 h + ww + 4 wp + 3 c + we + r <= 120,000 um^2 / H,  r >= 0.03 W
 
-The growth of each region is taken from the last placed run, plus 8% for the
-clock tree, hold buffers and repair. The placer moves part of the crossbar's
-select logic from the spine into the west strip, so the spine's growth is
-negative.
+where ``h`` is the partition halo and ``r`` the reserved strip.
 
-The spine is sized for routing rather than for its cells. Every west-east
-net of the crossbar and the merge runs along it, and over the partitions
-only M6 carries horizontal wires (the global router halves it there). On a
-spine of 4.05 um of rows the first global route kept 1,827 of overflow,
-1,035 of it within 10 um of the spine (runs/fqs_route.rst, first pass), so
-the spine has at least 40 rows (10.8 um), 11.88 um with its halos, under the
-plan's 12 um limit for channels. Its cells then fill about a fifth of its
-rows, which leaves the spine short of the 50% target (listed as open).
+The spine is 40 rows high (11.88 um with its halos, under the 12 um limit
+for channels), sized for routing, but only its middle 20 rows hold cells. A
+band of 2.7 um along each partition edge has no rows, so the partition pins
+and the wires that turn into the spine find M2 to M4 free there. The merge
+FIFOs start in the east strip, the bank entry registers at the arbiter and
+each column's registers over its partitions' input pins, and all are held
+there through global placement.
 
 =====================================  =====================================
 Item                                   Value
 =====================================  =====================================
 partition ``wp`` x ``hp``              118.368 x 104.760 um
 edge margin ``e``, partition halo      1.08 um, 0.54 um
-column channel ``c``                   4.32 um
-top cells, synthesized                 15,878 (5,356 flip-flops), 2,702 um^2
-west strip ``ww`` (growth 117%)        13.88 um
-spine ``hs`` (40 rows for routing)     11.88 um (10.80 um of rows)
-east strip ``we`` (growth 33%)         14.96 um
-reserved east strip                    16.25 um (3.0%)
-die                                    534.8 x 223.6 um (2.39:1)
-second revision die                    518.6 x 223.6 um
+column channel ``c``                   2.592 um (no cells, no pins)
+top cells, synthesized                 15,739 (5,354 flip-flops)
+west strip ``ww`` (growth 90%)         20.41 um
+spine ``hs``                           11.88 um, 5.40 um of rows
+east strip ``we`` (growth 45%)         14.85 um
+reserved east strip                    16.36 um (3.05%)
+die                                    536.1 x 223.6 um (2.40:1)
+second revision die                    519.8 x 223.6 um
 =====================================  =====================================
 
-The east strip is about twice the plan's first estimate because the merge
-holds 1,992 FIFO flip-flops. Rows exist only in the three regions: the
-channels, margins and reserved strip have none. The registers of the advance
-controller, the reset stages, the configuration unit and the arbiter are
-placed at their planned places before global placement and held there.
+With the growth above the strips would need 22.5 um and 16.4 um at 50%,
+and the area goal leaves 35.3 um for both, so they are planned at 54%. The
+growth figures are upper bounds taken from the previous layout, whose west
+strip carried about 5,000 hold cells for scan hops between clock branches.
+The placed layout reads 31.7% west, 37.8% spine and 37.6% east, and the
+routed figures are measured on the layout (R23). The channels, margins, pin
+bands and reserved strip have no rows. The registers of the advance
+controller and the reset stages start in the spine rows where they cross
+the centre channel, and are held there through global placement.
 
 Pins
 ~~~~
@@ -433,13 +475,85 @@ reserved strip.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top has M1 and M2 rails in its rows, M5 straps every 2.7 um over its own
-rows, M6 straps every 5.4 um with one pair centred on the spine, and M7 straps
-of 0.544 um every 10.8 um over the whole die, which are its supply pins. The
-partitions' M5 straps join the M6 straps above them. Static drop is shared
-between the levels because their drops add: 1.0% for a partition and 1.5%
-for the top, with each macro at 1.5 mW. The top is fed at points on its M7
-straps that stand for the chip's grid above.
+Static drop is shared between the levels because their drops add: 1.0% for a
+partition and 1.5% for the top, with each macro at 1.5 mW. The top's share
+runs from its M7 supply pins down to the partitions' M5 straps and to the
+rails of its own rows.
+
+The grid is sized for the sign-off workload (runs/fqs_signoff.rst), 449.4 mW
+in all, at 0.63 V. The top then draws 713 mA. A partition draws 86.3 mA
+(54.37 mW) over its 12,400 um^2, which is 6.96 uA/um^2, and the top's own
+cells draw 22.9 mA, about a third of that density over their rows.
+
+======  ==========  ==========  ============================================
+Layer   Width (um)  Pitch (um)  Place
+======  ==========  ==========  ============================================
+M1, M2  0.018       0.54        rails of the top's rows
+M5      0.12        2.7         over the top's rows, joined to every rail
+M6      0.288       5.4         whole die, a VSS and a VDD strap either side
+                                of the spine's middle
+M7      0.544       5.4         whole die, the top's supply pins
+======  ==========  ==========  ============================================
+
+Pitches are for one net, and VSS and VDD alternate at half the pitch. A
+partition's supply pins are its M5 straps (0.12 um, 43 for each net, 2.7 um
+apart). An M6 strap of the same net crosses each of them every 5.4 um, 19 or
+20 times, with a V5 via of two cuts, and an M7 strap crosses each M6 strap
+every 5.4 um with a V6 array of 28 cuts. With the kit's resistances (M5
+0.463, M6 0.380 and M7 0.401 ohm a square, V5 11.8 and V6 8.2 ohm a cut) and a
+uniform load between feeds, the path down to a partition drops:
+
+=====================  ===========  ===========  ==========  =======
+Path                   Current      Resistance   Fed every   Drop
+=====================  ===========  ===========  ==========  =======
+partition M5 strap     19.2 uA/um   3.86 ohm/um  5.4 um      0.27 mV
+V5, 2 cuts             0.103 mA     5.9 ohm                  0.61 mV
+M6 strap               37.6 uA/um   1.32 ohm/um  5.4 um      0.18 mV
+V6, 28 cuts            0.203 mA     0.29 ohm                 0.06 mV
+M7 strap               37.6 uA/um   0.74 ohm/um  its length  0
+total                                                        1.12 mV
+=====================  ===========  ===========  ==========  =======
+
+This is 0.18% of 0.63 V. In the top's own rows the rails are joined to M5
+every 2.7 um and drop 0.02 mV more.
+
+OpenROAD's analysis, which sign-off runs, draws a partition's current at
+points of its M5 pins (the middle and the two ends of each strap) rather than
+along them, so it reads about four times this estimate. The M7 pitch is 5.4
+um rather than 10.8 um for that reason. At 10.8 um the M6 drop is 0.72 mV and
+the analysis read 0.89%, against 0.60% at 5.4 um. The M7 straps then cover
+20% of M7, whose routing demand was 8% on the second pass, while M6, the
+only horizontal layer over the partitions, is left as it was.
+
+Every rail is joined to the M5 straps that cross it, which takes two
+measures. The partitions' grid has a halo of only 0.27 um above and below,
+so that the M5 straps reach a spine row that starts at the partitions' 0.54
+um row halo. A rail of the spine's rows runs on into the strips as separate
+pieces, and pdngen keeps only the longer of two M1-M2 via arrays that touch,
+so the script gives each strip piece the array of a strip row. On the second
+pass both were missing, and the sign-off analysis read 16.8% on VSS at the
+spine's south edge.
+
+The top is fed over its M7 straps, as sign-off feeds it. This stands for a
+chip grid whose M8 straps cross every M7 strap of their net at least every
+10.8 um. Fed only at such points, the M7 straps add 0.40 mV to the estimate
+(1.62 mV at 21.6 um).
+
+The figures below are estimates with OpenROAD's analyze_power_grid on the
+second pass's routed top, with its grid replaced, at the 0.7 V of the typical
+corner that sign-off uses, the kit's resistances and the instance power of
+the sign-off run. The first row repeats that run's figures. In every other
+row the worst node is a partition's supply pin.
+
+=====================================  ======================  =====  ======
+Grid                                   Fed at                  VDD    VSS
+=====================================  ======================  =====  ======
+second pass, as routed                 M7 straps               2.98%  16.76%
+rails joined, M7 every 10.8 um         M7 straps               0.74%  0.89%
+this grid                              M7 straps               0.61%  0.60%
+this grid                              M7, points every 10.8   0.78%  0.85%
+this grid                              M7, points every 21.6   1.12%  1.29%
+=====================================  ======================  =====  ======
 
 Clock tree
 ~~~~~~~~~~
@@ -450,6 +564,14 @@ partition clock pins and to the top's registers. Each partition builds its
 own tree from its pin, with the SRAM clock pins on the register tree. The
 top's tree allows for the partition's internal latency as its timing views
 give it, each view written in a session with one corner.
+
+The tree builder takes the top's clock gates as macro sinks and clocks them
+early, so their registers came about 150 ps ahead of the ungated ones and
+every path into a gate's enable lost that time. After the tree, a chain of
+buffers ahead of each gate's clock pin brings the mean arrival of its
+registers to that of the ungated registers at the slow corner. The
+partitions then hang on a branch of their own along the spine, tapped where
+their registers (pin arrival plus the view's insertion) meet the top's mean.
 
 Scan
 ----
@@ -463,6 +585,13 @@ and the top joins each of them with a share of its own flip-flops into one of
 top's, so the longest is about 2,650 flops, 26.5 us of shift at 100 MHz.
 ``scan_mode`` bypasses the reset synchronizer, and no chain ends on its
 first stage.
+
+The top's share of each chain is stitched again once the clock tree is
+built. Stitched by location before the tree, about 3,000 of the top's scan
+hops joined flops on different clock leaves, and hold repair spent about
+3,800 delay cells on them. Each chain now takes its sixteenth of the top's
+flops west to east in whole leaves, visits the leaves in a short path and
+the flops of a leaf by location, which leaves about 645 hops between leaves.
 
 Protocol models
 ---------------

@@ -102,10 +102,16 @@ top-place: $(TOP_DIR)/4_place.odb
 
 # clock tree, routing and fill at both corners, against the partition's slow and fast views
 $(TOP_DIR)/stamp/cts: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
-	@$(call top_stamp,cts,,flow/fqs/cts.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+	@$(call top_stamp,cts,,flow/fqs/cts.tcl flow/fqs/gate_delay.tcl flow/fqs/restitch.py flow/fqs/scan.py $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
 
+# the tree, the top's chains stitched again by clock leaf, then repair
 $(TOP_DIR)/5_1_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_DIR)/stamp/cts
-	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/cts.tcl > $(TOP_DIR)/5_1_cts.log 2>&1
+	$(TOP_ENV) CTS_STEP=tree INPUT=$< OUTPUT=$(TOP_DIR)/5_1_cts_tree.odb \
+	  $(OPENROAD) flow/fqs/cts.tcl > $(TOP_DIR)/5_1_cts_tree.log 2>&1
+	INPUT=$(TOP_DIR)/5_1_cts_tree.odb OUTPUT=$(TOP_DIR)/5_1_cts_scan.odb \
+	  $(OPENROAD_TOP_PYTHON) flow/fqs/restitch.py > $(TOP_DIR)/5_1_cts_scan.log 2>&1
+	$(TOP_ENV) CTS_STEP=repair INPUT=$(TOP_DIR)/5_1_cts_scan.odb OUTPUT=$@ \
+	  $(OPENROAD) flow/fqs/cts.tcl > $(TOP_DIR)/5_1_cts.log 2>&1
 
 # the global router's overflow iterations and the detailed router's last iteration
 TOP_GRT_ITERATIONS ?= 10

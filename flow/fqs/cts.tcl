@@ -20,142 +20,19 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
-# partition clock pins
-# The tree builder would put the partitions on one macro tree, balanced coarsely against the
-# registers. They are taken off the clock here and get a branch of their own below.
+# The stage runs in two sessions. The first builds the tree and writes it out, the top's scan chains
+# are then stitched again by clock leaf (restitch.py), and the second repairs the design on that netlist.
+set step $::env(CTS_STEP)
+if {$step ni {tree repair}} {
+    error "cts: CTS_STEP is $step, not tree or repair"
+}
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set clock_net [[$block findBTerm clk] getNet]
-set partition_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend partition_pins $iterm
-    }
-}
-foreach iterm $partition_pins {
-    $iterm disconnect
-}
 
-# the channels and margins have no rows, so they are blocked while the tree is built
-# Tree buffers planned there were otherwise legalized up to 100 um away, and their long wires skewed the leaves.
-set core [$block getCoreArea]
-lassign [lmap name {west spine east} {lindex [[$block findRegion $name] getBoundaries] 0}] west spine east
-set blockages {}
-foreach {x0 y0 x1 y1} [list [$west xMax] [$spine yMax] [$east xMin] [$core yMax] \
-        [$west xMax] [$core yMin] [$east xMin] [$spine yMin]] {
-    lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-}
-
-# register tree
-# The tree builder takes the clock gates as macro sinks. With its default clustering, gates in the west
-# strip, the spine and the east strip shared leaf buffers, whose long wires set the latency that every
-# other branch was then delayed to (720 ps at SS); clusters of 20 um keep each region's gates apart.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-    -macro_clustering_size 4 -macro_clustering_max_diameter 20 -distance_between_buffers 60 \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
-    -repair_clock_nets
-foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-}
-
-# partition branch along the spine: a trunk in the middle, a buffer for each half, and one at each
-# column, which drives the facing clock pins of its north and south partition
-proc place_buffer {block master name x y} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    $buffer setLocation [expr {int($x)}] [expr {int($y) / $row_height * $row_height}]
-    $buffer setPlacementStatus PLACED
-    return $buffer
-}
-
-proc clock_net {block name} {
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    return $net
-}
-
+# arrivals at the registers and the partition clock pins
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-set spine [lindex [[$block findRegion spine] getBoundaries] 0]
-set spine_y [expr {([$spine yMin] + [$spine yMax]) / 2}]
-set columns {}
-foreach iterm $partition_pins {
-    lassign [$iterm getAvgXY] found x y
-    dict lappend columns [expr {round($x / double($micron))}] $iterm
-}
-set column_xs [lsort -integer [dict keys $columns]]
-set halves [list [lrange $column_xs 0 [expr {[llength $column_xs] / 2 - 1}]] \
-    [lrange $column_xs [expr {[llength $column_xs] / 2}] end]]
-
-set trunk [place_buffer $block BUFx16f_ASAP7_75t_L clkbuf_partition_trunk \
-    [expr {[mean $column_xs] * $micron}] $spine_y]
-set trunk_net [clock_net $block clknet_partition_trunk]
-[$trunk findITerm Y] connect $trunk_net
-set index 0
-foreach half $halves {
-    set buffer [place_buffer $block BUFx12_ASAP7_75t_L clkbuf_partition_half_$index \
-        [expr {[mean $half] * $micron}] $spine_y]
-    set half_net [clock_net $block clknet_partition_half_$index]
-    [$buffer findITerm A] connect $trunk_net
-    [$buffer findITerm Y] connect $half_net
-    foreach column $half {
-        set leaf [place_buffer $block BUFx8_ASAP7_75t_L clkbuf_partition_column_$column \
-            [expr {$column * $micron}] $spine_y]
-        set leaf_net [clock_net $block clknet_partition_column_$column]
-        [$leaf findITerm A] connect $half_net
-        [$leaf findITerm Y] connect $leaf_net
-        foreach iterm [dict get $columns $column] {
-            $iterm connect $leaf_net
-        }
-    }
-    incr index
-}
-set partition_clock_pins {}
-foreach iterm $partition_pins {
-    lappend partition_clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# tap points: nets of the tree above the register leaves, with no clock gate upstream, driven from
-# near the trunk, so that the branch below is about the same from each
-proc ungated {inst} {
-    while {1} {
-        set net [[$inst findITerm A] getNet]
-        if {[llength [$net getBTerms]]} {
-            return 1
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return 0
-        }
-    }
-}
-
-lassign [$trunk getLocation] trunk_x trunk_y
-set taps {}
-foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || [string match clkbuf_partition* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    if {abs($x - $trunk_x) + abs($y - $trunk_y) > 40 * $micron} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-            set leaf 1
-        }
-    }
-    if {!$leaf && [ungated $inst]} {
-        lappend taps $net
-    }
-}
-if {![llength $taps]} {
-    error "cts: no tap for the partition branch near its trunk"
 }
 
 # the partition's own insertion, as its view gives it: the middle of its min and max clock tree path
@@ -175,10 +52,7 @@ proc view_insertion {file} {
 }
 set insertion [dict create ss [view_insertion $::env(MACRO_LIB_FILES)] ff [view_insertion $::env(MACRO_FAST_LIB_FILES)]]
 
-# the branch hangs where the partitions' registers meet the top's registers' mean arrival at the slow corner
 source /opt/signoff/sdc.tcl
-set_propagated_clock [all_clocks]
-
 proc register_latencies {corner} {
     set values {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
@@ -220,29 +94,184 @@ proc report_arrivals {partition_clock_pins insertion} {
     }
 }
 
-estimate_parasitics -placement
-set target [expr {[mean [register_latencies ss]] - [dict get $insertion ss]}]
-set tap [lindex $taps 0]
-for {set round 0} {$round < 3} {incr round} {
-    [$trunk findITerm A] connect $tap
-    estimate_parasitics -placement
-    set branch [expr {[mean_arrival $partition_clock_pins ss] - [net_arrival $tap]}]
-    set chosen $tap
-    foreach net $taps {
-        if {abs([net_arrival $net] + $branch - $target) < abs([net_arrival $chosen] + $branch - $target)} {
-            set chosen $net
+if {$step eq "tree"} {
+    # partition clock pins
+    # The tree builder would put the partitions on one macro tree, balanced coarsely against the
+    # registers. They are taken off the clock here and get a branch of their own below.
+    set clock_net [[$block findBTerm clk] getNet]
+    set partition_pins {}
+    foreach iterm [$clock_net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend partition_pins $iterm
         }
     }
-    [$trunk findITerm A] disconnect
-    if {$chosen eq $tap} break
-    set tap $chosen
+    foreach iterm $partition_pins {
+        $iterm disconnect
+    }
+
+    # the channels and margins have no rows, so they are blocked while the tree is built
+    # Tree buffers planned there were otherwise legalized up to 100 um away, and their long wires skewed the leaves.
+    set core [$block getCoreArea]
+    lassign [lmap name {west spine east} {lindex [[$block findRegion $name] getBoundaries] 0}] west spine east
+    set blockages {}
+    foreach {x0 y0 x1 y1} [list [$west xMax] [$spine yMax] [$east xMin] [$core yMax] \
+            [$west xMax] [$core yMin] [$east xMin] [$spine yMin]] {
+        lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    }
+
+    # register tree
+    # The tree builder takes the clock gates as macro sinks. With its default clustering, gates in the west
+    # strip, the spine and the east strip shared leaf buffers, whose long wires set the latency that every
+    # other branch was then delayed to (720 ps at SS); clusters of 20 um keep each region's gates apart.
+    clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+        -macro_clustering_size 4 -macro_clustering_max_diameter 20 -distance_between_buffers 60 \
+        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+        -repair_clock_nets
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    source flow/fqs/gate_delay.tcl
+
+    # partition branch along the spine: a trunk in the middle, a buffer for each half, and one at each
+    # column, which drives the facing clock pins of its north and south partition
+    proc place_buffer {block master name x y} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+        $buffer setLocation [expr {int($x)}] [expr {int($y) / $row_height * $row_height}]
+        $buffer setPlacementStatus PLACED
+        return $buffer
+    }
+
+    proc clock_net {block name} {
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        return $net
+    }
+
+    set spine [lindex [[$block findRegion spine] getBoundaries] 0]
+    set spine_y [expr {([$spine yMin] + [$spine yMax]) / 2}]
+    set columns {}
+    foreach iterm $partition_pins {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend columns [expr {round($x / double($micron))}] $iterm
+    }
+    set column_xs [lsort -integer [dict keys $columns]]
+    set halves [list [lrange $column_xs 0 [expr {[llength $column_xs] / 2 - 1}]] \
+        [lrange $column_xs [expr {[llength $column_xs] / 2}] end]]
+
+    set trunk [place_buffer $block BUFx16f_ASAP7_75t_L clkbuf_partition_trunk \
+        [expr {[mean $column_xs] * $micron}] $spine_y]
+    set trunk_net [clock_net $block clknet_partition_trunk]
+    [$trunk findITerm Y] connect $trunk_net
+    set index 0
+    foreach half $halves {
+        set buffer [place_buffer $block BUFx12_ASAP7_75t_L clkbuf_partition_half_$index \
+            [expr {[mean $half] * $micron}] $spine_y]
+        set half_net [clock_net $block clknet_partition_half_$index]
+        [$buffer findITerm A] connect $trunk_net
+        [$buffer findITerm Y] connect $half_net
+        foreach column $half {
+            set leaf [place_buffer $block BUFx8_ASAP7_75t_L clkbuf_partition_column_$column \
+                [expr {$column * $micron}] $spine_y]
+            set leaf_net [clock_net $block clknet_partition_column_$column]
+            [$leaf findITerm A] connect $half_net
+            [$leaf findITerm Y] connect $leaf_net
+            foreach iterm [dict get $columns $column] {
+                $iterm connect $leaf_net
+            }
+        }
+        incr index
+    }
+    set partition_clock_pins {}
+    foreach iterm $partition_pins {
+        lappend partition_clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+
+    # tap points: nets of the tree above the register leaves, with no clock gate upstream, driven from
+    # near the trunk, so that the branch below is about the same from each
+    proc ungated {inst} {
+        while {1} {
+            set net [[$inst findITerm A] getNet]
+            if {[llength [$net getBTerms]]} {
+                return 1
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                return 0
+            }
+            set inst [$driver getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                return 0
+            }
+        }
+    }
+
+    lassign [$trunk getLocation] trunk_x trunk_y
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || [string match clkbuf_partition* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $trunk_x) + abs($y - $trunk_y) > 40 * $micron} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 1
+            }
+        }
+        if {!$leaf && [ungated $inst]} {
+            lappend taps $net
+        }
+    }
+    if {![llength $taps]} {
+        error "cts: no tap for the partition branch near its trunk"
+    }
+
+    # the branch hangs where the partitions' registers meet the top's registers' mean arrival at the slow corner
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set target [expr {[mean [register_latencies ss]] - [dict get $insertion ss]}]
+    set tap [lindex $taps 0]
+    for {set round 0} {$round < 3} {incr round} {
+        [$trunk findITerm A] connect $tap
+        estimate_parasitics -placement
+        set branch [expr {[mean_arrival $partition_clock_pins ss] - [net_arrival $tap]}]
+        set chosen $tap
+        foreach net $taps {
+            if {abs([net_arrival $net] + $branch - $target) < abs([net_arrival $chosen] + $branch - $target)} {
+                set chosen $net
+            }
+        }
+        [$trunk findITerm A] disconnect
+        if {$chosen eq $tap} break
+        set tap $chosen
+    }
+    [$trunk findITerm A] connect $tap
+    estimate_parasitics -placement
+    puts [format "cts: partition branch on %s, clock pins at %.1f ps against %.1f ps wanted" [$tap getName] \
+        [expr {[mean_arrival $partition_clock_pins ss] * 1e12}] [expr {$target * 1e12}]]
+    report_arrivals $partition_clock_pins $insertion
+    detailed_placement
+    write_db $::env(OUTPUT)
+    exit
 }
-[$trunk findITerm A] connect $tap
-estimate_parasitics -placement
-puts [format "cts: partition branch on %s, clock pins at %.1f ps against %.1f ps wanted" [$tap getName] \
-    [expr {[mean_arrival $partition_clock_pins ss] * 1e12}] [expr {$target * 1e12}]]
-report_arrivals $partition_clock_pins $insertion
-detailed_placement
+
+# partition clock pins, on the branch that the first session built
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend partition_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {![llength $partition_clock_pins]} {
+    error "cts: no partition clock pin on a clock net"
+}
+set_propagated_clock [all_clocks]
 
 # port budgets now follow the tree's mean arrival
 set ::clock_tree_built 1

@@ -14,7 +14,7 @@ ROUTED_UTILIZATION = 0.50
 # measured (timing-driven placement, port buffers and repair move crossbar logic from the spine into
 # the west strip, so the spine's figure is negative), and 8% more for the clock tree, hold buffers
 # and routing repair
-GROWTH = {"west": 1.17, "spine": -0.23, "east": 0.33}
+GROWTH = {"west": 0.90, "spine": -0.23, "east": 0.45}
 RESERVED_SHARE = 0.03
 ASPECT = 2.4
 # taps every 25 um and an end cap at both ends of the short strip rows
@@ -23,7 +23,11 @@ TAP_SHARE = 0.02
 # fixed widths of the plan
 EDGE = 1.08
 HALO = 0.54
-COLUMN_CHANNEL = 4.0
+# The column channels carry no top cells and no partition pins, so they are kept narrow and the width
+# goes to the strips.
+COLUMN_CHANNEL = 2.4
+# the outline's goal, which caps the width once the height is set by the partitions
+DIE_AREA_LIMIT = 120000.0
 WIDEST_CHANNEL = 12.0
 # rows of the spine at least: every west-east net of the crossbar and the merge runs along the spine, and
 # over the partitions only M6 (which the router halves there) carries horizontal wires, so the spine is
@@ -31,6 +35,10 @@ WIDEST_CHANNEL = 12.0
 # overflow, 1,035 of it within 10 um of the spine; 40 rows make the spine 11.88 um with its halos, under
 # the 12 um limit of the plan.
 SPINE_ROUTING_ROWS = 40 * 0.27
+# Only the middle rows of the spine hold cells. The first detailed route on a spine filled with rows left
+# 12,060 violations there, on M2 to M4 around the partition pins, so a band along each partition edge
+# stays free of rows for pin access and for the wires that turn into the spine.
+SPINE_CELL_ROWS = 20
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -98,6 +106,13 @@ cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 # failing those, of what feeds it. Partition pins face the spine.
 def named_region(inst):
     name = inst.getName().replace("\\", "")
+    # a flop behind a unit's clock gate belongs to that unit, whatever output net synthesis named it after
+    clock = inst.findITerm("CLK")
+    if inst.getMaster().isSequential() and clock is not None and clock.getNet() is not None:
+        clock_name = clock.getNet().getName().replace("\\", "")
+        for unit, region in UNIT_REGIONS.items():
+            if re.search(rf"(^|\.){unit}\.", clock_name):
+                return region
     for unit, region in UNIT_REGIONS.items():
         if re.search(rf"(^|\.){unit}\.", name):
             return region
@@ -184,6 +199,15 @@ strip_height = height - 2 * EDGE
 west = snap_up(needed("west") / strip_height, SITE_WIDTH)
 east = snap_up(needed("east") / strip_height, SITE_WIDTH)
 
+# strips share what the area goal leaves, in proportion to their needs
+fixed = 2 * EDGE + 2 * HALO + 4 * partition_width + 3 * snap_up(COLUMN_CHANNEL, PARTITION_GRID) + 2 * PARTITION_GRID
+room = DIE_AREA_LIMIT / height * (1 - RESERVED_SHARE) - fixed
+if west + east > room:
+    scale = room / (west + east)
+    print(f"floorplan: strips need {west:.2f} + {east:.2f} um, the area goal leaves {room:.2f} um")
+    west = math.floor(west * scale / SITE_WIDTH) * SITE_WIDTH
+    east = math.floor(east * scale / SITE_WIDTH) * SITE_WIDTH
+
 # partitions sit on a grid from the west strip; the reserved east strip is 3% of the die width,
 # so the width solves W = used + 0.03 W
 first_column = snap_up(EDGE + west + HALO, PARTITION_GRID)
@@ -219,7 +243,9 @@ for index, inst in enumerate(partitions):
     print(f"floorplan: {inst.getName()} at {x:.3f} {y:.3f} {orientation}")
 # rows only in the top's regions: the west strip, the spine and the east strip
 west_box = (EDGE, EDGE, first_column - HALO, height - EDGE)
-spine_box = (first_column - HALO, south_row + partition_height + HALO, east_start, north_row - HALO)
+pin_band = (spine_rows - SPINE_CELL_ROWS * ROW_HEIGHT) / 2
+spine_box = (first_column - HALO, south_row + partition_height + HALO + pin_band, east_start,
+             north_row - HALO - pin_band)
 east_box = (east_start, EDGE, east_start + east, height - EDGE)
 boxes = {"west": west_box, "spine": spine_box, "east": east_box}
 
@@ -244,7 +270,8 @@ for y, orientation in sorted(row_pattern):
         odb.dbRow_create(block, f"ROW_{name}_{row_count}", site, start, y, orientation, "HORIZONTAL",
                          sites, site_width)
         row_count += 1
-print(f"floorplan: {row_count} rows in the west strip, the spine and the east strip")
+print(f"floorplan: {row_count} rows in the west strip, the spine and the east strip; "
+      f"pin bands of {pin_band:.2f} um without rows along the spine's edges")
 
 # the regions are recorded for the grid and the checks, without groups of cells: global_placement counted
 # every fixed cell against each group's region and diverged (GPL-0305), so the rows alone keep the top's

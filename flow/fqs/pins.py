@@ -17,6 +17,11 @@ SOUTH_ORDER = [
     "bar_req", "bar_empty", "bar_next", "scan_out",
 ]
 
+# east: the dispatch lanes in a band at the spine's height, next to the merge in the east strip. Spread over
+# the whole edge, the dispatch registers of lanes 0 and 3 stood 100 um from the merge, whose lane selection
+# drives their clock gates.
+EAST_SPAN = 100.0
+
 PIN_WIDTH = 0.032
 PIN_DEPTH = 0.192
 MARGIN = 1.08
@@ -93,12 +98,13 @@ print(f"pins: {count} pins of 8 activation lanes on the west edge")
 east = [[f"disp_valid[{lane}]", f"disp_credit[{lane}]"] + bits_of("disp_data", 64 * lane, 64 * lane + 63)
         for lane in range(4)]
 east[1].append("disp_live")
-count = place_lanes(east, width - PIN_DEPTH / 2, height - MARGIN, MARGIN)
+banks = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == "fqs_bank"}
+spine_middle = (banks["u_bank1"].getBBox().yMax() + banks["u_bank0"].getBBox().yMin()) / 2 / micron
+count = place_lanes(east, width - PIN_DEPTH / 2, spine_middle + EAST_SPAN / 2, spine_middle - EAST_SPAN / 2)
 placed.update(name for lane in east for name in lane)
 print(f"pins: {count} pins of 4 dispatch lanes on the east edge")
 
 # south: centred on the channel between the second and third partition columns
-banks = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == "fqs_bank"}
 west_of_channel = banks["u_bank3"].getBBox().xMax() / micron
 east_of_channel = banks["u_bank5"].getBBox().xMin() / micron
 centre = (west_of_channel + east_of_channel) / 2

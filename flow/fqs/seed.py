@@ -9,6 +9,9 @@ from openroad import Design, Tech
 DENSITY = 0.5
 SITE_WIDTH = 0.054
 WEST_HEIGHT = 40.0
+# The merge's FIFOs start in a band of the east strip at the spine's height. Spread over the strip's
+# whole height, its lane selection logic spanned 200 um and missed the dispatch gates by 456 ps.
+EAST_HEIGHT = 90.0
 
 tech = Tech()
 design = Design(tech)
@@ -51,9 +54,18 @@ def place(insts, box, anchor):
     return left, left + span
 
 
+def pin_x(inst, prefix):
+    xs = [iterm.getBBox().xCenter() / micron for iterm in inst.getITerms()
+          if iterm.getMTerm().getName().startswith(prefix)]
+    if not xs:
+        raise SystemExit(f"seed: {inst.getName()} has no {prefix} pins")
+    return sum(xs) / len(xs)
+
+
 partitions = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == "fqs_bank"}
 spine = box_of("spine")
 west = box_of("west")
+east = box_of("east")
 spine_middle = (spine[1] + spine[3]) / 2
 
 # advance controller and reset stages at the centre channel, configuration and the crossbar arbiter in the
@@ -65,15 +77,40 @@ seeds = {
     "u_reset_sync": (spine, channel),
     "u_config": (west_middle, (west[0] + west[2]) / 2),
     "u_xbar_arbiter": (west_middle, (west[0] + west[2]) / 2),
+    "u_merge": ((east[0], spine_middle - EAST_HEIGHT / 2, east[2], spine_middle + EAST_HEIGHT / 2),
+                (east[0] + east[2]) / 2),
 }
+# Each column's registers start over its partitions' input pins. Left free, the merge FIFOs settled
+# along the spine next to the partitions' output pins, and filled it.
+for column in range(4):
+    seeds[f"g_column[{column}].u_xbar_column"] = (spine, pin_x(partitions[f"u_bank{2 * column}"], "in_"))
 
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.getMaster().getType() == "CORE"]
+
+
+# A flop behind a unit's clock gate belongs to that unit. Synthesis names a flop after one of the nets
+# on its output, so the arbiter's bank registers carry the name of the column port that they drive.
+def gate_clock(inst):
+    clock = inst.findITerm("CLK")
+    if clock is None or clock.getNet() is None:
+        return None
+    return clock.getNet().getName().replace("\\", "")
+
+
+def member_of(inst, pattern):
+    name = inst.getName().replace("\\", "")
+    clock = gate_clock(inst)
+    gated = [unit for unit in seeds if re.search(rf"(^|\.){re.escape(unit)}\.", clock or "")]
+    if gated and inst.getMaster().isSequential():
+        return bool(pattern.search(clock))
+    return bool(pattern.search(name))
+
+
 for unit, (box, anchor) in seeds.items():
     pattern = re.compile(rf"(^|\.){re.escape(unit)}\.")
     # the reset stage's copies for the partitions are left to the placer, which puts each near its
     # partition's pin; only the synchronizer and its first stage start at the channel
-    members = [inst for inst in cells if pattern.search(inst.getName().replace("\\", ""))
-               and "unit_rst_n" not in inst.getName()]
+    members = [inst for inst in cells if member_of(inst, pattern) and "unit_rst_n" not in inst.getName()]
     left, right = place(members, box, anchor)
     print(f"seed: {len(members)} cells of {unit} from x = {left:.1f} to {right:.1f} um")
 
