@@ -75,34 +75,108 @@ The run was::
 
     signoff run signoff/fqs_bank.toml --only bench,mutants --out build/mut_bank -j 5
 
+The draw was run again after the proofs below were written, with the
+testbench unchanged, and gave the same verdicts: 29 of 30 and 18 of 20, of
+which the design's own testbench alone catches 28 and 18::
+
+    signoff run signoff/fqs_bank.toml --only bench,mutants --out build/mut_bank -j 3
+    PASS  mutants      2 of 2 items passed, 265 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 21 (all): rtl/fqs_ring_ctrl.sv:146: bit 0 of 'ring_count[r]' stuck at 0, ...
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 99 (control): rtl/fqs_state_pipe.sv:237: u_state.select stuck at 1 in ...
+            note: survivor 105 (control): rtl/fqs_state_pipe.sv:356: '~rst_n' inverted in 's1_valid | ~rst_n', ...
+
 The twelve runs of the top's testbench take 1.97 s of CPU time together and
 the three unit runs 0.14 s.
 
-The three survivors were judged equivalent by reading the RTL:
+The three survivors change no output of the bank, so no test can catch them.
+Each is now proved by a solver (see "Proofs of the partition's survivors"):
 
-- 21 holds bit 0 of a ring count at 0 in the ring-full compare. The compare
-  against 48 then also matches 49, and the count never exceeds 48: it is
-  zeroed by reset and by a clear, rises only by a near push, and S1 sends an
-  entry to the far ring when its ring is at 48, or at 47 with a push to it in
-  S2. The bank's own assertion that no push meets a full ring held in every
-  run.
+- 21 holds bit 0 of the count of ring 4 at 0 in the ring-full compare. The
+  compare against 48 then also matches 49, and the count never exceeds 48: it
+  is zeroed by reset and by a clear, rises only by a near push, and S1 sends
+  an entry to the far ring when its ring is at 48, or at 47 with a push to it
+  in S2.
 - 99 reads state macro 1 in cycles in which no operation is selected. Its
   read data is used only through S1, and only in a cycle that follows a
   selected operation, which makes its own read. The read of an idle cycle is
   replaced before it is used, and a read does not change the macro.
 - 105 opens the S2 clock gate in every cycle outside reset and closes it in
-  reset. The S2 registers have no reset, and every use of them is qualified
-  by ``s2_valid``, which is reset outside the gate and loaded from
-  ``s1_valid``. When ``s2_valid`` is high, the S2 registers were loaded in
-  the cycle before, with ``s1_valid`` high, exactly as without the mutant.
-  The register of the last written word is read only after a load with
-  ``s2_valid`` high.
+  reset. The S2 registers have no reset, and every use of them inside the
+  state pipeline is qualified by ``s2_valid``. The push fields that leave S2
+  (``push_slot``, ``push_entry``, ``push_bucket``) do change while no push is
+  made, and the ring controller does not read them then.
+
+Proofs of the partition's survivors
+-----------------------------------
+
+The proofs are in ``formal/`` and run with ``make formal-mutants``. Three are
+SBY tasks on ``smtbmc z3`` (k-induction, depth 3 steps of half a clock
+cycle), and one is a Yosys equivalence script. ``formal/mutant.py`` writes a
+copy of the bank RTL with the draw's change applied and its modules renamed,
+and fails unless the changed text occurs exactly once.
+
+==========  ======  =====================================================================
+Proof       Mutant  Claim
+==========  ======  =====================================================================
+ring_full   21      after a reset, with any inputs, no near ring counts more than 48
+                    entries, counting a push to it in S2, so the mutated compare equals
+                    the design's in every state
+state_read  99      the mutated state pipeline and the design's, started in any common
+                    state and given the same inputs, drive the same outputs
+s2_gate     105     the same, except that the three push fields agree only with a push
+ring_idle   105     the ring controller, from any common state, loads the same value into
+                    every register, and drives the same outputs, gate enables and macro
+                    writes, whatever the push fields hold while no push is made
+==========  ======  =====================================================================
+
+The two designs of a pair run side by side on shared inputs. Each macro is a
+register of the read word (``formal/fakeregfile_128x64.sv``), and the two
+copies of one macro read a shared free word. That stands for two memories
+that start equal and see the same writes, so every write's address, mask and
+data and every read address are compared too. The clock gate is modelled as
+a latch and an AND gate. Every register of the state pipeline is compared in
+every cycle, except those that the mutant changes: the S2 registers are
+compared while ``s2_valid`` is high, the word written one cycle earlier while
+S1 forwards from it, and for 99 the read data of macro 1 after a read of it.
+``ring_idle`` uses Yosys's ``equiv_simple`` and ``equiv_induct`` over one
+cycle, with every register loaded on each step and the clock-gate enables
+compared, because the same claim as an SBY pair had no verdict when it was
+stopped, after 12 minutes with yices and 17 with z3. The RTL's own assertions
+are removed in these proofs, and scan enable is left free.
+
+The final run gave::
+
+    [proof_ring_full] summary: successful proof by k-induction.
+    [proof_ring_full] DONE (PASS, rc=0)
+    [proof_s2_gate] summary: successful proof by k-induction.
+    [proof_s2_gate] DONE (PASS, rc=0)
+    [proof_state_read] summary: successful proof by k-induction.
+    [proof_state_read] DONE (PASS, rc=0)
+    ring_idle: Found 8221 $equiv cells in equiv:
+      Of those cells 8221 are proven and 0 are unproven.
+
+The four took 151 s, 153 s, 224 s and 45 s. Each was also run once on a bad
+input and did not pass. A state pipeline whose S1 gate never opens outside
+reset ended ``DONE (FAIL, rc=2)``, with the output compare failing in step 1
+of the base case. The ring count proof with bit 4 dropped instead of bit 0
+(a compare that also matches 32) ended ``DONE (UNKNOWN, rc=4)``. A ring
+controller given other push fields during a far push left 157 ``$equiv``
+cells unproven, among them the far macro's write data and ``pass_min``.
+
+What these proofs do not cover: the macro and clock-gate models are written
+for them, and the macro's read during a write returns a free word rather than
+the undefined value. The base case of ``ring_full`` starts from a reset, and
+the pairs from any common state. A change of the RTL text that
+``formal/mutant.py`` replaces makes it fail, and the draw must then be read
+again.
 
 Unproved survivors
 ------------------
 
-The tool proved none of the six survivors of the two draws. For the
-partition's 21 the tool's proof stopped at its limit without a verdict. For 99
-and 105 its proof, with the macros cut out, ended in a difference within two
-cycles, so neither was set aside. They and the top's 21, 97 and 112 stand as
-equivalent by reading only.
+The tool's own proof decided none of the six survivors of the two draws. For
+the partition's 21 it stopped at its limit without a verdict. For 99 and 105
+its proof, with the macros cut out, ended in a difference within two cycles,
+so neither was set aside. The partition's three are decided by the proofs
+above. The top's 21, 97 and 112 still stand as equivalent by reading only.
