@@ -161,6 +161,7 @@ ci-bank: $(BANK_DIR)/ci_checks.txt
 # top level, written with the top's flow
 -include flow/fqs.mk
 -include flow/checks.mk
+-include flow/rev2.mk flow/views.mk
 
 model:
 	if [ -f model/Makefile ]; then $(MAKE) -C model; fi

@@ -1,0 +1,226 @@
+Mawlamyine-FQS integration notes
+================================
+
+Mawlamyine-FQS is delivered as one hard block, ``fqs``, in two revisions of
+the same netlist. The first revision is the block as planned. The second
+cedes the east strip of the die to the edge-fetch cluster, whose floorplan is
+decided at the next chip review, and the chip takes whichever revision that
+review selects. Both revisions have the same ports, the same function and the
+same timing constraints. This note gives what chip integration needs to place,
+connect, time and check the block. The behaviour at the ports is given in the
+interface specification.
+
+Figures marked *open* come from the final run of each revision, which is
+named beside them, and are filled in once that run is made.
+
+Revisions
+---------
+
+The second revision is made from the routed database of the first by a
+scripted change (``make rev2``). The partitions, the clock tree and the
+registers are left as they are, and the netlist differs only by buffers and
+cell sizes at the top level.
+
+==================================  ==========================  ==========================
+Item                                First revision (``fqs``)    Second revision
+                                                                (``fqs_rev2``)
+==================================  ==========================  ==========================
+die (x by y)                        534.816 x 223.560 um        518.616 x 223.560 um
+core                                1.080 to 533.736 um in x    1.080 to 517.536 um in x
+reserved east strip                 16.200 um, empty of cells   none
+east pins, x                        534.624 to 534.816 um       518.424 to 518.616 um
+west and south pins                 as listed below             identical
+M7 supply straps (VDD, VSS)         49, 50                      48, 48
+top cells added, moved or removed   none                        *open* (``make rev2``,
+                                                                ``changes.txt``)
+==================================  ==========================  ==========================
+
+The outline and pin figures are those of the first revision's routed
+database of the second pass (runs/fqs_route.rst) and of the second revision
+made from it, and are *open* for the final run of each. The ceded width is
+3.03% of the first revision's die width. It is the strip
+that the first revision's floorplan keeps free under a placement blockage,
+read from that database, so no cell of the first revision lies in it. Only
+wires to the east pins and the power grid cross it there.
+
+Pins
+----
+
+Signal pins are on the west, east and south edges. The north edge has none.
+Every pin is a rectangle on the die edge, 0.192 um deep and 0.032 um wide.
+
+=====  =====  ======  ==================================================================
+Edge   Layer  Pins    Order
+=====  =====  ======  ==================================================================
+west   M6     528     ``act_`` lanes 0 to 7 north to south, each lane's ``act_valid``,
+                      ``act_ready`` and ``act_data`` bits together in an equal slice of
+                      the edge
+east   M6     265     ``disp_`` lanes 0 to 3 north to south in the same way, with
+                      ``disp_live`` at the end of lane 1
+south  M7     103     ``scan_in``, ``bar_ack``, ``bar_bucket``, ``rst_n``, ``clk``,
+                      ``scan_en``, ``scan_mode``, ``bar_req``, ``bar_empty``,
+                      ``bar_next``, ``scan_out``, west to east over about 15 um
+                      centred on the channel between the second and third
+                      partition columns
+=====  =====  ======  ==================================================================
+
+Pins on M6 lie on M6 tracks in y, and pins on M7 on M7 tracks in x. The
+exact place of every pin is in the pin table of each revision
+(``fqs_pins.csv``), written from the routed database. The second revision's
+east pins are the first revision's, in the same order and at the same y,
+moved west by 16.200 um. Its west and south pins have the same names, layers
+and shapes as the first revision's. ``scripts/compare_pins.py`` checks both
+statements on the two databases, and ``make rev2`` runs it.
+
+Clock
+-----
+
+The block has one clock, ``clk``, at 1.176 ns (850 MHz) in functional mode
+and 10 ns in scan shift. It enters at the south pin in the middle of the
+south group, rises through the centre channel to the spine and branches to
+the eight partitions and the top's registers. The tree is built and
+propagated inside the block, and each partition carries its own tree from its
+clock pin.
+
+The timing models carry the insertion delay of the tree, so the chip must
+time the block with the clock arriving at ``clk``, without adding a latency of
+its own.
+
+==================  ==========  ==========  ==========
+Latency at ``clk``  SS          TT          FF
+==================  ==========  ==========  ==========
+first revision      *open*      *open*      *open*
+second revision     *open*      *open*      *open*
+==================  ==========  ==========  ==========
+
+The figures are to be filled from the ``report_clock_latency`` lines of each
+model's log (``make handoff-views``) on the signed-off databases.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers. The
+chip must deliver inputs and take outputs within the share of the period
+that the block leaves outside.
+
+=============================================  ========  ==========  ==========
+Ports                                          Dir       Functional  Shift
+=============================================  ========  ==========  ==========
+``act_valid``, ``act_data``                    in        530 ps      4.5 ns
+``act_ready``                                  out       530 ps      4.5 ns
+``disp_credit``                                in        470 ps      4.0 ns
+``disp_valid``, ``disp_data``, ``disp_live``   out       470 ps      4.0 ns
+``bar_ack``, ``bar_bucket``                    in        590 ps      5.0 ns
+``bar_req``, ``bar_next``, ``bar_empty``       out       590 ps      5.0 ns
+``scan_in``                                    in        590 ps      5.0 ns
+``scan_out``                                   out       590 ps      5.0 ns
+=============================================  ========  ==========  ==========
+
+The figure is the external delay, the part of the cycle used outside the
+block. Minimum external delays are 0. The block is constrained with a
+``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on every output, setup
+uncertainty 35 ps, hold uncertainty 8 ps and 5% derates on cells and nets,
+early and late. ``rst_n`` is asynchronous and has no budget. Its path to the
+reset synchronizer is bounded to 500 ps in functional mode.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous to ``clk``. It must stay low for at
+least 8 rising edges of ``clk`` with ``clk`` running. The block synchronizes
+it with two flip-flops and takes up to 150 cycles after it rises to clear its
+state, after which ``act_ready`` and ``disp_live`` rise (interface
+specification, Reset). In scan shift the tester holds ``rst_n`` high.
+
+Scan
+----
+
+Every flip-flop but the two of the reset synchronizer is on one of 16 scan
+chains, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high selects
+shift. ``scan_mode`` is held high for the whole scan test, which makes the
+reset bypass the synchronizer, and low in functional operation together with
+``scan_en``. Every stage of a chain inverts, since the kit's scan flip-flop
+has only an inverted output, so a chain inverts when its length is odd.
+Shift runs at 100 MHz. The longest chain is planned at about 2,650
+flip-flops (26.5 us of shift). The chain lengths of each revision are
+*open*, to be taken from the scan shift simulation of its final netlist.
+
+Supply and IR drop
+------------------
+
+The block has one supply pair, VDD and VSS. Its supply pins are the M7
+straps, 0.544 um wide and repeated every 10.8 um over the whole die with VDD
+and VSS 5.4 um apart. The block's drop is analysed with the supply fed on
+these straps, so the chip's grid connects to every one of them from M8.
+
+The block's limit of 2.5% of the supply per rail is shared between its
+levels, since their drops add: 1.5% for the top level and 1.0% for each
+partition. Their sum is counted from the M7 straps, so the drop of the chip's
+grid down to the straps comes on top and belongs to the chip's budget.
+The block's measured drop is *open*, to be taken from the ``ir``
+check of each revision's sign-off run.
+
+Layers and keep-outs
+--------------------
+
+The block uses M1 to M7: signal wires on M2 to M7, clock wires on M4 to M7,
+the supply mesh on M1, M2, M5, M6 and M7, and the partitions up to M5. M8 and
+M9 are free over the whole die, apart from the vias from the chip's grid to
+the M7 straps. The LEF abstract obstructs M1 to M7 over the die and leaves
+the pins open.
+
+No keep-out is needed outside the die. Chip wires reach the west and east
+pins on M6 and the south pins on M7 from outside the edge. Inside, the block
+keeps 1.08 um free of rows at every edge and 0.54 um around each partition.
+
+Views
+-----
+
+``make handoff-views`` writes the views of both revisions to
+``build/handoff/fqs`` and ``build/handoff/fqs_rev2``, each from its routed
+database. The file names below are those of the first revision, and the
+second revision's begin with ``fqs_rev2``. The cell is called ``fqs`` in
+every view of both revisions.
+
+======================  ==============================================================
+File                    Content and how it is made
+======================  ==============================================================
+``fqs.gds``             layout, with the partitions' own GDS and the library cells
+                        merged in (the flow's GDS stage)
+``fqs.lef``             abstract: size, pins and obstructions
+                        (``write_abstract_lef -bloat_occupied_layers``)
+``fqs_ss.lib``,         timing models at SS, TT and FF (``write_timing_model``), each
+``fqs_tt.lib``,         written in a session with that corner alone, with the
+``fqs_ff.lib``          partition's view of the same corner, the extracted
+                        parasitics and a propagated clock, and without a driving
+                        cell on ``clk``
+``fqs_pins.csv``        every signal pin with its edge, order, layer and rectangle
+                        (``scripts/compare_pins.py --table``)
+``fqs.v``               netlist without fill and taps, partitions as instances of
+                        ``fqs_bank``
+``fqs.spef``            parasitics extracted from the routed layout
+``fqs_func.sdc``,       constraints of the functional and the scan shift mode
+``fqs_shift.sdc``
+======================  ==============================================================
+
+The kit has one set of extraction rules, so one SPEF serves every corner.
+The timing models are written without case analysis, so they hold the arcs
+of both modes, timed at the functional period. The SRAMs inside the
+partitions have a typical-only timing view, so every timing figure of the
+partition's views, and of the models built on them, is an estimate.
+
+Open items
+----------
+
+- Neither revision is signed off. The first revision's open checks are in
+  the sign-off pending list, and the second revision has its own sign-off
+  configuration, which has not been run yet.
+- The latency, drop, chain lengths and change count above are *open* until
+  the final runs.
+- Both SDC files read ``/opt/signoff/sdc.tcl`` for the mean clock arrival
+  at the block's registers (``at_mean_arrival``). A chip flow without that
+  script must replace the reference with the figure that it gives on the
+  final database.
+- The models carry the arcs of the scan paths and of the reset bypass
+  together with the functional ones, which makes them pessimistic in
+  functional mode.

@@ -1,0 +1,158 @@
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# slow and fast corners, each with the partition's own view
+define_corners ss ff
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_FAST_LIB_FILES)] {
+    read_liberty -corner ff $lib
+}
+
+read_db $::env(INPUT)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(RC_TCL)
+set block [ord::get_db_block]
+
+proc report_corners {stage} {
+    foreach corner {ss ff} {
+        set scene [sta::find_scene $corner]
+        puts [format "eco: %s, %s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $stage $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+    }
+}
+
+# routing layers and capacities of the flow's global route
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M5 0.25
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.1
+
+# cells and connections of the first revision
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set connections [dict create]
+set cut_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    dict set connections [$net getName] [net_pins $net]
+    if {[$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+        lappend cut_nets $net
+    }
+}
+puts "eco: [llength $cut_nets] nets without wires"
+
+# timing on the first revision's extracted wires, which are longer than the new ones on the moved pins
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
+report_corners "first revision"
+
+# buffering and sizing at the top only
+# The netlist is frozen but for buffers and sizes, so gate cloning, pin swaps and buffer removal stay
+# off. New nets have no wires yet and are timed without any, so the slew margin is that of the bank ECO.
+repair_design -slew_margin 30
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_buffer_percent $::env(ECO_BUFFER_PERCENT) \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 8 -max_buffer_percent $::env(ECO_BUFFER_PERCENT) \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+set_dont_use $delay_cells
+report_corners "repaired, new nets without wires"
+
+# legalise the new and resized cells only
+# New buffers on long wires may lie over a partition, which has no rows: the nearest row can be half a
+# partition away.
+set changed_insts {}
+set locked_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed_insts $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked_insts $inst
+    }
+}
+detailed_placement -max_displacement {1000 400}
+foreach inst $locked_insts {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+puts "eco: [llength $changed_insts] cells added or resized, [expr {[llength [$block getInsts]] - [dict size $masters]}] more cells"
+
+# nets to route again: those of new and resized cells and those whose pins changed
+set touched_nets $cut_nets
+foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched_nets $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        lappend touched_nets $net
+    }
+}
+set touched_nets [lsort -unique $touched_nets]
+foreach net $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# global routes of the nets without wires
+# On a routed database the global router takes only the nets without wires, counts the wires of all
+# others as used, and keeps their guides.
+global_route -allow_congestion -congestion_report_file [file dirname $::env(OUTPUT)]/eco_congestion.rpt
+set unrouted {}
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getTermCount] < 2 || [$net getWire] ne "NULL"} {
+        continue
+    }
+    lappend unrouted $net
+    if {[llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided] > 0} {
+    error "eco: [llength $unguided] nets have neither wires nor a global route, [lrange $unguided 0 4]"
+}
+puts "eco: [llength $unrouted] nets to route, [llength $touched_nets] of them touched by the repair or cut at the edge"
+
+write_db $::env(OUTPUT)

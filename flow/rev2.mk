@@ -1,0 +1,87 @@
+# second revision of the top: a scripted ECO on the routed first revision, which cedes the reserved
+# east strip; the first revision's RTL and scripts are used as they are
+
+REV1_DIR ?= $(TOP_DIR)
+REV2_DIR ?= build/fqs_rev2
+REV2_BASE ?= $(REV1_DIR)/6_final.odb
+REV2_BASE_SPEF ?= $(REV1_DIR)/6_final.spef
+# buffers that each repair may add, in percent of the top's cells
+ECO_BUFFER_PERCENT ?= 5
+REV2_ROUTE_ITERATIONS ?= $(TOP_ROUTE_ITERATIONS)
+SIGNOFF_REV2 ?= build/signoff/fqs_rev2
+
+OPENROAD_REV2_PYTHON = openroad -no_splash -exit -threads $(THREADS) -python
+
+rev2_stamp = STAMP_TEXT='$(strip $(2)) $(TOOL_VERSIONS)' flow/common/stamp.sh $(REV2_DIR)/stamp/$(1) $(3)
+
+.PHONY: rev2 rev2-checks rev2-checks-selftest signoff-rev2
+
+# the finish of the first revision writes its parasitics beside its database
+$(REV2_BASE_SPEF): $(REV2_BASE)
+	test -f $@
+
+$(REV2_DIR)/stamp/cede: FORCE
+	@$(call rev2_stamp,cede,,eco/cede_strip.py)
+
+# outline, grid, rows and tracks cut at the new edge, east pins moved, wires past the edge removed
+$(REV2_DIR)/5_1_cede.odb: $(REV2_BASE) $(REV2_DIR)/stamp/cede
+	INPUT=$< OUTPUT=$@ $(OPENROAD_REV2_PYTHON) eco/cede_strip.py > $(REV2_DIR)/5_1_cede.log 2>&1
+
+$(REV2_DIR)/stamp/repair: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
+	@$(call rev2_stamp,repair,$(ECO_BUFFER_PERCENT),eco/repair.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+
+# buffering and sizing on the first revision's parasitics, then the global routes of the changed nets
+$(REV2_DIR)/5_2_repair.odb: $(REV2_DIR)/5_1_cede.odb $(REV2_BASE_SPEF) $(REV2_DIR)/stamp/repair
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ SPEF=$(REV2_BASE_SPEF) ECO_BUFFER_PERCENT=$(ECO_BUFFER_PERCENT) \
+	  $(OPENROAD) eco/repair.tcl > $(REV2_DIR)/5_2_repair.log 2>&1
+
+$(REV2_DIR)/stamp/route: FORCE
+	@$(call rev2_stamp,route,$(REV2_ROUTE_ITERATIONS),flow/fqs/route.tcl)
+
+# detailed route of the nets without wires, with the flow's own script
+$(REV2_DIR)/5_3_route.odb: $(REV2_DIR)/5_2_repair.odb $(REV2_DIR)/stamp/route
+	ROUTE_ITERATIONS=$(REV2_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
+	  $(OPENROAD) flow/fqs/route.tcl > $(REV2_DIR)/5_3_route.log 2>&1
+
+$(REV2_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
+	@$(call rev2_stamp,finish,,flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+
+# fill, netlist, DEF, extraction and timing, with the flow's own script
+$(REV2_DIR)/6_final.odb: $(REV2_DIR)/5_3_route.odb $(REV2_DIR)/stamp/finish
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/finish.tcl > $(REV2_DIR)/6_final.log 2>&1
+
+$(REV2_DIR)/6_final.gds: $(REV2_DIR)/6_final.odb flow/fqs/gds.py $(BANK_GDS)
+	$(TOP_ENV) CELL_GDS_FILES="$(BANK_GDS_FILES)" PARTITION_GDS_FILES="$(BANK_GDS)" \
+	  $(PYTHON_EXE) flow/fqs/gds.py $(REV2_DIR)/6_final.def $@ > $(REV2_DIR)/6_final_gds.log 2>&1
+
+# west and south pins unchanged, east pins in order and spacing, moved by the ceded width
+$(REV2_DIR)/pins.txt: $(REV2_DIR)/6_final.odb $(REV2_BASE) scripts/compare_pins.py
+	$(OPENROAD_REV2_PYTHON) scripts/compare_pins.py $(REV2_BASE) $(REV2_DIR)/6_final.odb 2>&1 | tee $@
+
+# added, removed, moved and resized cells of the top against the first revision
+$(REV2_DIR)/changes.txt: $(REV2_DIR)/6_final.odb $(REV2_BASE) scripts/count_changes.py
+	$(OPENROAD_REV2_PYTHON) scripts/count_changes.py $(REV2_BASE) $(REV2_DIR)/6_final.odb 2>&1 | tee $@
+
+rev2: $(REV2_DIR)/6_final.gds $(REV2_DIR)/pins.txt $(REV2_DIR)/changes.txt
+
+# the second revision's own measurements; every one runs, and the target fails at the end if one failed
+rev2-checks: $(REV2_DIR)/6_final.odb
+	@failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run pins $(OPENROAD_REV2_PYTHON) scripts/compare_pins.py $(REV2_BASE) $(REV2_DIR)/6_final.odb; \
+	run changes $(OPENROAD_REV2_PYTHON) scripts/count_changes.py $(REV2_BASE) $(REV2_DIR)/6_final.odb; \
+	run utilization $(OPENROAD_REV2_PYTHON) scripts/measure_utilization.py $(REV2_DIR)/6_final.odb; \
+	run slvt $(OPENROAD_REV2_PYTHON) scripts/measure_slvt.py $(REV2_DIR)/6_final.odb; \
+	if [ -n "$$failed" ]; then echo "rev2-checks: FAIL$$failed"; exit 1; fi; \
+	echo "rev2-checks: PASS"
+
+# each comparison on a deliberately bad copy must fail
+rev2-checks-selftest: $(REV2_DIR)/6_final.odb
+	$(OPENROAD_REV2_PYTHON) scripts/compare_pins.py --selftest $(REV2_BASE) $(REV2_DIR)/6_final.odb
+	$(OPENROAD_REV2_PYTHON) scripts/count_changes.py --selftest $(REV2_BASE) $(REV2_DIR)/6_final.odb
+
+signoff-rev2:
+	@mkdir -p $(dir $(SIGNOFF_REV2))
+	signoff run signoff/fqs_rev2.toml -D base=$(REV1_DIR) -D revision=$(REV2_DIR) --out $(SIGNOFF_REV2) \
+	  -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(SIGNOFF_REV2).log
+	tail -n 1 $(SIGNOFF_REV2).log | grep -q '^SIGNOFF PASS'
