@@ -166,11 +166,11 @@ ci-bank: $(BANK_DIR)/ci_checks.txt
 model:
 	if [ -f model/Makefile ]; then $(MAKE) -C model; fi
 
-# proofs of the partition's surviving mutants (runs/mutants.rst)
+# proofs of the surviving mutants of both draws (runs/mutants.rst)
 FORMAL_DIR ?= build/formal
 .PHONY: formal-mutants
 formal-mutants:
-	for mutant in state_read s2_gate; do python3 formal/mutant.py $$mutant $(FORMAL_DIR)/$$mutant; done
+	for mutant in state_read s2_gate s1_gate; do python3 formal/mutant.py $$mutant $(FORMAL_DIR)/$$mutant; done
 	FORMAL_BUILD=$(FORMAL_DIR) sby -f -j 3 --prefix $(FORMAL_DIR)/proof formal/mutants.sby
 	yosys -q -l $(FORMAL_DIR)/ring_idle.log formal/ring_idle.ys
 

@@ -23,6 +23,7 @@ FILES = [
 
 # the read enable of state macro 1 with the operation select stuck at 1
 # the reset term of the S2 clock gate's enable inverted
+# the reset term of the S1 clock gate's enable stuck at 0
 CHANGES = {
     "state_read": (
         "fqs_state_pipe.sv",
@@ -33,6 +34,11 @@ CHANGES = {
         "fqs_state_pipe.sv",
         ".enable      (s1_valid | ~rst_n),",
         ".enable      (s1_valid | rst_n),",
+    ),
+    "s1_gate": (
+        "fqs_state_pipe.sv",
+        ".enable      (select | ~rst_n),",
+        ".enable      (select | 1'b0),",
     ),
 }
 

@@ -16,7 +16,8 @@ module state_pipe_pair (
   input logic        credit_available,
   input logic [7:0]  ring_full,
   input logic [7:0]  ring_almost_full,
-  input logic        pass_active
+  input logic        pass_active,
+  input logic        out_credit
 );
 
   logic first;
@@ -150,12 +151,30 @@ module state_pipe_pair (
   // outputs
   // The push fields are compared only with a push, since the ring
   // controller reads them only then, as the ring_idle proof shows.
+`ifdef S1_GATE
+  // The S1 entry leaves the pipeline as resolved_entry, which the output
+  // stage takes only with a retire, so it is compared with S1 valid and the
+  // output stage of each design is compared as a whole.
+  outputs_t mutant_seen;
+
+  always_comb begin
+    mutant_seen = mutant_out;
+    if (!gold.s1_valid) begin
+      mutant_seen.resolved_entry = gold_out.resolved_entry;
+    end
+    assert (gold_out == mutant_seen);
+    if (gold_out.push_near || gold_out.push_far) begin
+      assert (gold_push == mutant_push);
+    end
+  end
+`else
   always_comb begin
     assert (gold_out == mutant_out);
     if (gold_out.push_near || gold_out.push_far) begin
       assert (gold_push == mutant_push);
     end
   end
+`endif
 
   // Both designs start in one common state. Every register then stays equal,
   // or equal whenever it can be used.
@@ -213,6 +232,15 @@ module state_pipe_pair (
   `SAME(clear_pending)
   `SAME(last_retire)
   `SAME(s1_valid)
+`ifdef S1_GATE
+  `SAME_WHEN(s1_valid, s1_kind)
+  `SAME_WHEN(s1_valid, s1_entry)
+  `SAME_WHEN(s1_valid, s1_bucket)
+  `SAME_WHEN(s1_valid, s1_match_ahead)
+  `SAME_WHEN(s1_valid, s1_match_last)
+  `SAME_WHEN(s1_valid, s1_macro_select)
+  `SAME_WHEN(s1_valid, s1_nibble_select)
+`else
   `SAME(s1_kind)
   `SAME(s1_entry)
   `SAME(s1_bucket)
@@ -220,6 +248,7 @@ module state_pipe_pair (
   `SAME(s1_match_last)
   `SAME(s1_macro_select)
   `SAME(s1_nibble_select)
+`endif
   `SAME(s2_valid)
   `SAME(claims)
   `SAME(claims_full)
@@ -235,6 +264,13 @@ module state_pipe_pair (
   end
 
 `ifdef S2_GATE
+  `define S2_WHEN_VALID
+`endif
+`ifdef S1_GATE
+  `define S2_WHEN_VALID
+`endif
+
+`ifdef S2_WHEN_VALID
   `SAME_WHEN(s2_valid, s2_kind)
   `SAME_WHEN(s2_valid, s2_entry)
   `SAME_WHEN(s2_valid, s2_bucket)
@@ -254,5 +290,63 @@ module state_pipe_pair (
   `SAME_WHEN(s2_valid, s2_near)
   `SAME_WHEN(s2_valid, s2_far)
   `SAME_WHEN(s1_valid && gold.s1_match_last, last_word)
+
+`ifdef S1_GATE
+  // output stage of each design, wired as in the bank
+  // Scan enable is held low, as in functional operation, because it opens
+  // the output register's gate in every cycle.
+  logic        gold_credit_available;
+  logic        gold_out_valid;
+  logic [58:0] gold_out_entry;
+  logic        mutant_credit_available;
+  logic        mutant_out_valid;
+  logic [58:0] mutant_out_entry;
+
+  always_comb begin
+    assume (!scan_en);
+  end
+
+  fqs_bank_output gold_output (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .reserve          (gold_out.take_retire),
+    .retire_valid     (gold_out.retire_valid),
+    .dispatch         (gold_out.dispatch),
+    .retire_entry     (gold_out.resolved_entry),
+    .out_credit       (out_credit),
+    .credit_available (gold_credit_available),
+    .out_valid        (gold_out_valid),
+    .out_entry        (gold_out_entry)
+  );
+
+  mutant_fqs_bank_output mutant_output (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .reserve          (mutant_out.take_retire),
+    .retire_valid     (mutant_out.retire_valid),
+    .dispatch         (mutant_out.dispatch),
+    .retire_entry     (mutant_out.resolved_entry),
+    .out_credit       (out_credit),
+    .credit_available (mutant_credit_available),
+    .out_valid        (mutant_out_valid),
+    .out_entry        (mutant_out_entry)
+  );
+
+  always_comb begin
+    if (first) begin
+      assume (gold_output.credits == mutant_output.credits);
+      assume (gold_credit_available == mutant_credit_available);
+      assume (gold_out_valid == mutant_out_valid);
+      assume (gold_out_entry == mutant_out_entry);
+    end else begin
+      assert (gold_output.credits == mutant_output.credits);
+      assert (gold_credit_available == mutant_credit_available);
+      assert (gold_out_valid == mutant_out_valid);
+      assert (gold_out_entry == mutant_out_entry);
+    end
+  end
+`endif
 
 endmodule

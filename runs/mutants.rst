@@ -11,20 +11,77 @@ testbench runs beside it.
 Top
 ---
 
-The top's draw was last run before the tests below were added, and has not
-been run again since. It caught 29 of 30 and 18 of 20. The
-three survivors were judged equivalent by reading the RTL.
+The top's draw was run again on the current testbench. Both draws pass
+their bars, with one survivor each, and the tool's own proof set aside two
+more control mutants as equivalent::
 
-========  =======  ==============================================  ===================================================
-Mutant    Draw     Change                                          Why no input shows it
-========  =======  ==============================================  ===================================================
-21        all      near-ring macro 1 of bank 6 written on every    the extra write lands on the ring's next free
-                   cycle in which its write word falls there       word, which holds no live entry
-97        control  S1 clock gate of bank 2 not opened in reset     no register behind the gate is read before a load
-                                                                   with ``s1_valid`` set, and ``s1_valid`` is reset
-                                                                   outside the gate
-112       control  S2 clock gate of bank 6 not opened in reset     the same with ``s2_valid``
-========  =======  ==============================================  ===================================================
+    signoff run signoff/fqs.toml --only lock,design,bench,coverage,mutants --out build/s4/mut_top -j 3
+    all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+    note: survivor 21 (all): rtl/fqs_ring_ctrl.sv:209: u_bank6.u_rings.macro_write stuck at 1 in 'macro_write & (macro_write_word[8:7] == 2'(m))', in the logic of u_bank6.u_rings.g_near_ram[1].u_ram.write_enable
+    note: survivor 97 (control): rtl/fqs_state_pipe.sv:194: '~rst_n' stuck at 0 in 'select | ~rst_n', in the logic of u_bank2.u_state.u_s1_gate.enable
+
+Both survivors change the bank partition's RTL in one bank instance of the
+flattened top. The tool's own proof of each left an empty log under its CPU
+limit, so neither was decided by the tool. Each is now decided by a solver
+on the partition's modules, which covers every bank instance.
+
+========  =======  ==============================================  ==========  ==============================
+Mutant    Draw     Change                                          Proof       Result
+========  =======  ==============================================  ==========  ==============================
+21        all      near macro 1 of bank 6 written in every cycle   near_write  equivalent after a reset
+                   in which the push slot's write word lies there
+97        control  S1 clock gate of bank 2 not opened in reset     s1_gate     equivalent with ``scan_en`` low
+========  =======  ==============================================  ==========  ==============================
+
+Mutant 21 writes the S2 push entry to the next free word of the push slot's
+ring while no entry goes to a macro. The word is free as long as a ring never
+holds 48 entries in its macros, or 47 with a prefetch read in flight. The
+head buffer and the landing word of a ring at 48 entries never both stand
+empty, because the current ring takes the prefetch whenever it wants one and
+only the current ring is popped. ``near_write`` runs the bank from a reset
+and follows one freely chosen word of macro 1. The word is marked when the
+mutant's extra write lands on it and cleared when the design writes it, and
+a read of it while marked, or while the mutant writes it, marks the macro's
+read data. The proof shows that no head buffer ever takes marked read data,
+and that a marked word lies outside its ring's entries and is not being
+read. The ring-count invariants of ``ring_full`` support it.
+
+Mutant 97 leaves the S1 registers unloaded in reset. ``s1_valid`` is reset
+outside the gate, and S1 is loaded on every select, so the S1 registers of
+the two designs agree whenever ``s1_valid`` is high. ``s1_gate`` is a pair of
+the state pipeline and the output stage of each design, in the pattern of
+``s2_gate``. The S1 and S2 registers are compared while their valid bits are
+high, ``resolved_entry`` while ``s1_valid`` is high, and every other output
+of the pipeline, and the credits, ``out_valid`` and ``out_entry`` of the
+output stage, in every cycle. The push fields are compared only with a push,
+as in ``s2_gate``, which rests on ``ring_idle``. Scan enable is held low, as the interface
+requires in functional operation. With it left free the output register
+loads ``resolved_entry`` in every cycle, and the ``out_entry`` compare
+failed in the induction step.
+
+The two proofs are tasks of ``formal/mutants.sby`` and run with
+``make formal-mutants``. The last runs gave::
+
+    [build/h_mutants_top/proof_s1_gate] summary: successful proof by k-induction.
+    [build/h_mutants_top/proof_s1_gate] DONE (PASS, rc=0)
+    [build/h_mutants_top/proof_near_write] summary: successful proof by k-induction.
+    [build/h_mutants_top/proof_near_write] DONE (PASS, rc=0)
+
+They took 148 s and 368 s. Each was also run once on a bad input and did
+not pass. The ``s1_gate`` pair with ``resolved_entry`` compared in every
+cycle ended ``DONE (FAIL, rc=2)``, with the compare failing in step 1 of the
+base case, where a reset without a select loads S1 in the design only. The
+``near_write`` proof with the extra write moved to the ring's newest entry
+ended ``DONE (UNKNOWN, rc=4)``, with the check that a marked word lies
+outside the ring's entries failing in the induction step. A base case cannot
+reach that write, because the clear walk after a reset takes 128 cycles.
+
+What these proofs do not cover: ``near_write`` starts from a reset and
+computes the mutant's enable in the harness from the design's signals, so a
+change of the RTL line means the draw must be read again. ``s1_gate`` holds
+with scan enable low only, and its macro and clock-gate models are those of
+the partition's proofs.
 
 Bank partition
 --------------
@@ -175,8 +232,8 @@ again.
 Unproved survivors
 ------------------
 
-The tool's own proof decided none of the six survivors of the two draws. For
+The tool's own proof decided none of the five survivors of the two draws. For
 the partition's 21 it stopped at its limit without a verdict. For 99 and 105
 its proof, with the macros cut out, ended in a difference within two cycles,
 so neither was set aside. The partition's three are decided by the proofs
-above. The top's 21, 97 and 112 still stand as equivalent by reading only.
+above, and the top's 21 and 97 by the proofs of the top section.
