@@ -118,7 +118,7 @@ TOP_GRT_ITERATIONS ?= 10
 TOP_ROUTE_ITERATIONS ?= 64
 
 $(TOP_DIR)/stamp/grt: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
-	@$(call top_stamp,grt,$(TOP_GRT_ITERATIONS),flow/fqs/grt.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+	@$(call top_stamp,grt,$(TOP_GRT_ITERATIONS),flow/fqs/grt.tcl flow/fqs/grt_layers.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
 
 # global route, clock nets first
 $(TOP_DIR)/5_1_grt_route.odb: $(TOP_DIR)/5_1_cts.odb $(TOP_DIR)/stamp/grt
@@ -126,7 +126,7 @@ $(TOP_DIR)/5_1_grt_route.odb: $(TOP_DIR)/5_1_cts.odb $(TOP_DIR)/stamp/grt
 	  $(OPENROAD) flow/fqs/grt.tcl > $(TOP_DIR)/5_1_grt_route.log 2>&1
 
 $(TOP_DIR)/stamp/grt_repair: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
-	@$(call top_stamp,grt_repair,,flow/fqs/grt_repair.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+	@$(call top_stamp,grt_repair,,flow/fqs/grt_repair.tcl flow/fqs/grt_layers.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
 
 # the repair on the global routes, in a session of its own
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt_route.odb $(TOP_DIR)/stamp/grt_repair

@@ -254,3 +254,129 @@ route. The top carries 5,055 hold delay cells; in the first pass about 80%
 of them fixed scan hops between clock branches, so stitching the top's
 chains by clock leaf after the tree should remove most of them (not
 counted in this pass).
+
+Third pass: entries selected in the west strip, a spine with pin bands
+----------------------------------------------------------------------
+
+The spine measurements of the second pass (runs/fqs_spine.rst) and the
+floorplan review (doc/design_review.rst, R23 to R28) set this pass. All runs
+are ``make THREADS=8 TOP_DIR=build/fqs`` from synthesis, against the signed-off
+partition's views; figures are at SS and FF with placement or global-route
+parasitics, so they are estimates.
+
+RTL (commit d6e17af). The arbiter selects the granted lane's entry for each
+bank and registers it in the west strip; a column keeps only its register
+and gate. The top's bench and coverage pass and the latency stays at 11.
+
+Placement. Four placements were read before the tree:
+
+==========================================  =========  ========  =====  =====  =====
+Placement                                   Setup SS   Spine     West   East   Note
+==========================================  =========  ========  =====  =====  =====
+a: 40 spine rows, merge unseeded            +28.2 ps   37.6%     30.6%  13.8%  merge FIFOs along the spine
+b: 20 spine rows, merge seeded east         +3.9 ps    40.0%     45.6%  37.5%  bank registers seeded at the columns
+c: bank registers to the arbiter            +4.2 ps    37.8%     31.7%  37.6%  merge over the strip's height
+d: merge in a 90 um band, east pins banded  +42.7 ps   37.1%     31.6%  37.8%  used for the tree below
+==========================================  =========  ========  =====  =====  =====
+
+In a, the placer put the merge FIFOs along the spine next to the
+partitions' output pins, as in the second pass, and the east strip held
+13.8%. In b, synthesis had named the arbiter's bank registers after the
+column port they drive (``g_column[c].u_xbar_column.spine_entry``), so they
+were seeded at the columns; a flop now belongs to the unit whose clock gate
+drives it (seed.py, floorplan.py). In c the merge's lane selection spanned
+the strip's 200 um, and after the tree setup read -456 ps at the dispatch
+lanes' clock gates. In d the merge starts in a 90 um band and the east pins
+stand in a 100 um band, both at the spine's height.
+
+Clock tree. The tree builder clocked the clock gates about 150 ps ahead of
+the ungated registers, so their registers came early and every enable path
+lost that time. flow/fqs/gate_delay.tcl now puts a chain of buffers ahead of
+each gate (151 buffers on 72 gates in d), and the top's chains are stitched
+again by clock leaf after the tree (flow/fqs/restitch.py)::
+
+    cts: ungated registers at 495.8 ps, gated registers from -7.0 to +41.4 ps of it
+    restitch: hops between leaves 3002 by location, 645 by leaf
+    cts: ss setup wns -6.2 tns -10.6, hold wns 22.5 tns 0.0 ps
+    cts: ff setup wns 188.5 tns 0.0, hold wns 13.3 tns 0.0 ps
+    cts: ss top registers 5356 min 450.5 mean 517.7 max 572.8 ps
+    cts: ss partition clock pins min 331.9 max 332.6 ps, view insertion 166.3 ps, partition registers at 498.6 ps
+
+=========================  =========  =========  =========  ============
+After the tree             Cells      HB cells   Setup SS   Hold FF
+=========================  =========  =========  =========  ============
+second pass                26,784     4,978      -8.9 ps    -22.4 ps
+third pass, d              24,295     1,975      -6.2 ps    +13.3 ps
+=========================  =========  =========  =========  ============
+
+The partitions' registers sit 19.1 ps before the top's mean at SS, against
++64.9 ps after it on the second pass's routed top.
+
+Global route, first try (d). The spine's M2 and M6 were held at 0.6 and 0.3
+by region adjustments and M4 at 0.4 by its layer adjustment. A region
+adjustment on M4 made the router report an M4 resource of 54,190,610
+(466,668 without it), so M4 takes no region adjustment. The route overflowed
+badly::
+
+    M3              599872        228330           38.06%             1 /  8 / 9224
+    M5              423532        176927           41.77%             1 /  7 / 17548
+    M6             1382131        473127           34.23%             8 /  2 / 9444
+    Total          5164453       1500439           29.05%            27 / 29 / 47156
+    route: global route: ss setup wns -798.8 tns -67622.2, hold wns 32.7 tns 0.0 ps
+
+scripts/spine_counts.py put most of it at the east end: M3 and M5 in the
+east strip (about 25,000) and M6 over the partitions of column 3 (6,500).
+The merge's cells filled 87% to 94% of the 14.85 um strip between y = 80
+and 140 um, and the wires into it came in over the partitions at every
+height. Columns 0 to 2 had little overflow in the spine (M4 31 to 165), but
+M6 over every partition row ran at capacity, where no repeater can stand,
+and the total wirelength rose from 705,496 to 973,785 um. The route was not
+repaired.
+
+Second try. The strips are sized again, west 15.2 um and east 20.0 um
+(the east strip for the merge's wires, the west for its cells), the merge
+starts in a 140 um band, and the spine keeps only M6 at 0.15.
+
+The second try, with the tree rebuilt on its own placement (placed setup
++21.2 ps at SS, the east strip at most 61% full in any 20 um of its
+height)::
+
+    cts: ungated registers at 455.5 ps, gated registers from -7.9 to +14.2 ps of it
+    cts: ss setup wns 3.1 tns 0.0, hold wns 24.7 tns 0.0 ps
+    cts: ff setup wns 145.8 tns 0.0, hold wns 6.6 tns 0.0 ps
+    cts: ss top registers 5356 min 416.8 mean 460.4 max 540.5 ps
+    cts: ss partition clock pins min 302.1 max 303.4 ps, view insertion 166.3 ps, partition registers at 469.1 ps
+
+    M2              333504        132892           39.85%             3 /  1 / 184
+    M4              363121        155456           42.81%             5 /  0 / 281
+    M6             1398952        365297           26.11%             3 /  0 / 273
+    Total          5261800       1261720           23.98%            13 / 13 / 1043
+    route: global route: ss setup wns -129.5 tns -9234.0, hold wns 22.8 tns 0.0 ps
+    route: global route: ff setup wns 140.5 tns 0.0, hold wns -24.2 tns -40.5 ps
+
+The top has 23,376 cells after the tree, 1,422 of them hold cells. The
+overflow of 1,043 lies in small clusters where the west strip's entries
+turn into the spine at column 0, where the spine passes the column
+channels, and at the east end of column 3; the spine's guides fill 39% to
+72% of the tracks left on M2, 61% to 75% on M4 and 53% to 65% on M6, and M6
+over the partition rows 8% to 24% (runs/fqs_spine.rst's script, second
+pass: 91% to 114% on spine M4 and M6).
+
+Repair on the global routes then stopped with DPL-0036: repair_design
+legalizes its new buffers itself when the parasitics come from the global
+routes, with the default reach of 100 rows, and three buffers over the
+partitions were further than that from a row. The design rules are now
+repaired on placement parasitics and legalized with room, and the timing
+repair reads the global routes again (flow/fqs/grt_repair.tcl); the layer
+and region adjustments are shared with the global route
+(flow/fqs/grt_layers.tcl), since the repair session had kept the old ones.
+The global route database was not rebuilt for that move, whose commands are
+unchanged. After repair::
+
+    route: design rules repaired: ss setup wns -146.5 tns -959.9, hold wns 1.0 tns 0.0 ps
+    route: repaired: ss setup wns -1.9 tns -1.9, hold wns 19.5 tns 0.0 ps
+    route: repaired: ff setup wns 178.8 tns 0.0, hold wns 1.6 tns 0.0 ps
+
+The repair session's incremental route writes no congestion report, and
+the GCell usage that it stores reads no overflow, as on the second pass,
+so the overflow after repair is not known.

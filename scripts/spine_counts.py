@@ -25,7 +25,7 @@ CONES = (
 STATUS_REGISTER = re.compile(r"(^|\.)next_(pair|half|lowest)_q")
 BROADCAST_PINS = {"adv_valid", "adv_bucket", "cfg_shift", "clear_start", "rst_n"}
 EDGE_BAND = 5.0
-GRT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "fqs", "grt.tcl")
+GRT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "fqs", "grt_layers.tcl")
 # The router halves M6 over the partitions, whose M5 obstruction makes it a transition layer. This comes
 # on top of the global route script's own adjustments.
 PARTITION_M6_SHARE = 0.5

@@ -10,11 +10,12 @@ import scan
 
 # sizing targets of the top's own regions
 ROUTED_UTILIZATION = 0.50
-# growth from the synthesized area with scan to the routed one, per region: what the last placed run
-# measured (timing-driven placement, port buffers and repair move crossbar logic from the spine into
-# the west strip, so the spine's figure is negative), and 8% more for the clock tree, hold buffers
-# and routing repair
-GROWTH = {"west": 0.90, "spine": -0.23, "east": 0.45}
+# growth from the synthesized area with scan to the routed one, per region. The west strip's figure is
+# its placed growth (+11%) plus the tree and hold cells. The east strip holds the merge, whose lane
+# selection is a crossbar of 8 FIFOs to 4 lanes: in a 14.85 um strip its cells reached 94% in the
+# strip's middle and the global route overflowed there on M3 and M5 (runs/fqs_route.rst, third pass),
+# so it is sized for its wires rather than its cells.
+GROWTH = {"west": 0.45, "spine": -0.23, "east": 1.0}
 RESERVED_SHARE = 0.03
 ASPECT = 2.4
 # taps every 25 um and an end cap at both ends of the short strip rows

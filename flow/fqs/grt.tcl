@@ -41,13 +41,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # global route
-# The router already halves M6 over the partitions, whose M5 obstruction makes M6 a transition layer for
-# its wide M6-M7 via, so M6 gets no further adjustment. Over the partitions it is the only horizontal layer.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M5 0.25
-set_global_routing_layer_adjustment M6 0
-set_global_routing_layer_adjustment M7 0.1
+source flow/fqs/grt_layers.tcl
 set report_folder [file dirname $::env(OUTPUT)]
 
 # the clock nets first, alone, then every other net around them

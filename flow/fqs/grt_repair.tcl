@@ -32,29 +32,36 @@ proc report_corners {stage} {
     }
 }
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M5 0.25
-set_global_routing_layer_adjustment M6 0
-set_global_routing_layer_adjustment M7 0.1
+source flow/fqs/grt_layers.tcl
 set report_folder [file dirname $::env(OUTPUT)]
 
 # parasitics from the global routes that the database holds
 estimate_parasitics -global_routing
 report_corners "route: global route, read again"
 
-# repair on the global routes
-# The hold margin is smaller than at the tree, since these parasitics follow the routes, and hold
-# repair may again take the HB delay cells. The slew margin covers the step to extracted wires.
+# slew and capacitance repair on placement parasitics
+# Repair puts long-wire buffers on the wires' paths, some over the partitions, which have no rows: the
+# nearest row may be half a partition (55 um, about 200 rows) away, beyond the 100 rows that the
+# incremental legalization inside repair_design allows with global-route parasitics (DPL-0036 on three
+# buffers over the partitions). So the design rules are repaired on placement parasitics and legalized
+# with room, and the timing repair reads the global routes again.
+estimate_parasitics -placement
+global_route -start_incremental
 repair_design -slew_margin 15
+detailed_placement -max_displacement {1000 400}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_corners "route: design rules repaired"
+
+# timing repair on the global routes
+# The hold margin is smaller than at the tree, since these parasitics follow the routes, and hold
+# repair may again take the HB delay cells.
+global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_dont_use $delay_cells
-global_route -start_incremental
-# Repair puts long-wire buffers on the wires' paths, some over the partitions, which have no rows: the
-# nearest row may be half a partition (52 um, about 200 rows) away, beyond the default 100.
 detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $report_folder/congestion_repaired.rpt
 check_placement -verbose

@@ -10,8 +10,9 @@ DENSITY = 0.5
 SITE_WIDTH = 0.054
 WEST_HEIGHT = 40.0
 # The merge's FIFOs start in a band of the east strip at the spine's height. Spread over the strip's
-# whole height, its lane selection logic spanned 200 um and missed the dispatch gates by 456 ps.
-EAST_HEIGHT = 90.0
+# whole height, its lane selection logic spanned 200 um and missed the dispatch gates by 456 ps; in a
+# band of 90 um its cells reached 94% and the global route overflowed there.
+EAST_HEIGHT = 140.0
 
 tech = Tech()
 design = Design(tech)

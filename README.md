@@ -9,7 +9,7 @@ credit-based lanes at the east edge. A barrier handshake on the south edge
 moves the current bucket. The design is built in ASAP7 at 850 MHz as eight
 copies of one hardened partition (`fqs_bank`) under a shared top (`fqs`).
 
-![Placed top level](runs/fqs_place.png)
+![Routed partition](runs/fqs_bank_route.png)
 
 The ports and their behaviour are specified in `doc/interface.rst`, the
 units, pipeline, floorplan and clocking in `doc/plan.rst`, and the review
@@ -17,11 +17,17 @@ findings with the tests that cover them in `doc/design_review.rst`.
 
 ## Targets and results
 
-The RTL is frozen at commit 7734c15: a later change to it needs a reason
-from a report, a review or a failing test, named in its commit. The figures
-below come from the runs named beside them. "Placed" figures use an ideal
-clock, and every figure that involves the SRAM uses its typical-only timing
-view. runs/runs.csv lists every decisive run, and runs/*.rst record them.
+The design is not signed off. The partition is signed off (SIGNOFF PASS);
+the top has not yet routed clean, so its sign-off run, the second
+revision and release 1.0 are open, and signoff/pending lists every open
+item with its figure. The RTL was last changed at commit d6e17af (per-bank
+entry selection in the west strip, for the spine's routing,
+runs/fqs_spine.rst). The figures below come from the runs named beside
+them: "third pass" is the top of runs/fqs_route.rst built from the flow at
+this commit, "second pass" the last routed top. Figures with placement or
+global-route parasitics are estimates, and every figure that involves the
+SRAM uses its typical-only timing view. runs/runs.csv lists every decisive
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,51 +35,48 @@ view. runs/runs.csv lists every decisive run, and runs/*.rst record them.
 | Dispatches per cycle | 4 | 4.000 | signoff bench, `+test=workload` |
 | Empty-bucket latency | 13 cycles at most | 11 cycles | signoff bench, `+test=latency` |
 | Partition cells | about 25,000 | 22,367 synthesized at `HEAD_DEPTH` = 6 | partition sign-off, second run |
-| Top cells | about 16,000 | 15,876 synthesized (27,315 routed, 5,055 of them hold cells) | top sign-off, first run |
+| Top cells | about 16,000 | 15,739 synthesized; 23,470 after global-route repair, 1,486 of them hold cells | third pass |
 | Partition setup and hold, routed | met at SS and FF | +0.0117 ns setup (SS), +0.0073 ns hold (FF) | partition sign-off, third run |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | runs/fqs_bank_signoff.rst, third run (after the routed ECO) |
 | Partition IR drop | 1.0% at most | 0.27% | partition sign-off, third run |
-| Top setup slack at SS, placed | -0.059 ns or better | +0.003 ns with the routed partition's views | `make top-place` at 0510da1 (4_place.log) |
-| Top setup and hold after the tree | met at SS and FF | -0.009 ns setup (SS), -0.022 ns hold (FF) | `make top-cts` at 0510da1, runs/fqs_route.rst, second pass |
-| Top global route | no overflow | 191 of overflow; -0.053 ns setup (SS), -0.007 ns hold (FF) after repair | `make top-grt` at 0510da1, runs/fqs_route.rst, second pass |
-| Top setup and hold, routed | met at SS and FF | -0.152 ns setup (SS), -0.019 ns hold (FF), OpenROAD extraction, 12,991 router violations left | finish of the second pass, runs/fqs_route.rst |
-| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; structure (since listed), routing, DRC, LVS, IR, slack, clocks, electrical fail | runs/fqs_signoff.rst, first run |
-| Flat timing, both levels | met | func SS -0.245 ns setup, -0.032 ns hold; FF -0.042 ns hold; shift hold -0.024 ns | scripts/flat_timing.tcl, runs/fqs_signoff.rst |
-| Clock across levels | partitions within 5% of the period of the top | +64.9 ps at SS (58.8 ps allowed), skew 190.5 ps | scripts/measure_clock.py, runs/fqs_signoff.rst |
+| Top setup slack at SS, placed | met | +0.021 ns | third pass, 4_place.log |
+| Top setup and hold after the tree | met at SS and FF | +0.003 ns setup (SS), +0.007 ns hold (FF) | third pass, 5_1_cts.log |
+| Top global route | no overflow | 1,043 of overflow before repair; -0.002 ns setup (SS), +0.002 ns hold (FF) after repair | third pass, 5_1_grt_route.log and 5_1_grt.log |
+| Top setup and hold, routed | met at SS and FF | -0.152 ns setup (SS), -0.019 ns hold (FF), 12,991 router violations left | second pass, runs/fqs_route.rst |
+| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; routing, DRC, LVS, IR, slack, clocks, electrical fail | second pass, runs/fqs_signoff.rst |
+| Top IR drop | 1.5% at most | 0.61% VDD, 0.60% VSS with the redesigned grid (OpenROAD estimate on the second pass's layout); 16.76% VSS in the last sign-off run, on the old grid | doc/plan.rst, runs/fqs_signoff.rst |
+| Flat timing, both levels | met | func SS -0.245 ns setup, -0.032 ns hold; FF -0.042 ns hold; shift hold -0.024 ns | second pass, runs/fqs_signoff.rst |
+| Clock across levels | partitions within 5% of the period of the top | +8.7 ps at SS (placement parasitics, third pass); +64.9 ps on the second pass's routed top | third pass 5_1_cts.log; runs/fqs_signoff.rst |
 | Partition utilization | 52% routed | 51.95% of the core | partition sign-off, third run |
-| Top regions | 50% routed (second revision) | routed west 53.3%, spine 39.9%, east 25.8% (open) | scripts/measure_utilization.py on the routed top, runs/fqs_signoff.rst |
-| Outline | about 2.4:1 | 534.8 x 223.6 um (2.39:1) | top floorplan at d62a748 |
-| SLVT share | 25% at most | 0% in the routed partition, 0% in the top's clock-tree database | scripts/measure_slvt.py |
-| Line and branch coverage | 90% | 99.5% and 99.5% | signoff coverage, runs/fqs_bank_signoff.rst (also in CI) |
-| Mutants | signoff bars | 93.3% and 90.0% by the partition's own bench (96.7% and 90.0% with the top's), survivors 21, 99, 105 listed | signoff mutants, runs/mutants.rst |
+| Top regions | 50% routed (second revision) | west 50.1%, spine 35.0%, east 33.9% after global-route repair (third pass); routed second pass 53.3%, 39.9%, 25.8% | scripts/measure_utilization.py |
+| Outline | about 2.4:1, 120,000 um^2 at most | 536.1 x 223.6 um (2.40:1), 119,853 um^2 | third pass floorplan |
+| SLVT share | 25% at most | 0% in the routed partition and in the top | scripts/measure_slvt.py |
+| Line and branch coverage | 90% | 99.5% and 99.5% | signoff coverage (also in CI) |
+| Mutants | signoff bars | partition 93.3% and 90.0%, top 96.7% and 95.0%; the five survivors are proved equivalent by a solver | signoff mutants, runs/mutants.rst, `make formal-mutants` |
 
-The partition is routed and streamed to GDS (runs/fqs_bank_route.png), and
-`signoff` has run whole on it three times. The first run failed
-parasitics, power, IR and electrical; the second pass carried the changes
-that it called for and failed only routing (two shorts at one SRAM's pins)
-and electrical (slew on long nets). A scripted ECO on the routed database
-(`flow/fqs_bank/eco.tcl`) cleared both, and the third run is SIGNOFF PASS
+The partition is routed and streamed to GDS (runs/fqs_bank_route.png) and
+signed off after a scripted ECO on its routed database
 (runs/fqs_bank_signoff.rst).
-The top's second pass has a spine sized for its west-east routing, its
-clock nets routed ahead of the rest, and the reset stage's per-unit copies
-kept apart (runs/fqs_route.rst): its global route keeps 191 of overflow,
-all of it in the spine, and setup misses by 53 ps at SS after repair. Its
-detailed route does not converge in the spine: 35,008 router violations
-after the first iteration and 12,991 after the second, 93% of them between
-the two partition rows. The routed database and its GDS therefore carry
-those violations (runs/fqs_route.rst, picture below). `signoff` has run
-whole on that top once: SIGNOFF FAIL, 21 checks pass (among them
-equivalence, gate-level simulation, bench, coverage, mutants, power and
-levels), and structure, routing, DRC, LVS, IR, slack, clocks and
-electrical fail (runs/fqs_signoff.rst). Structure passed once the dispatch
-words' constant type bits were listed; every other miss is in
-signoff/pending with its figure.
-The design as a whole is not signed off, and signoff/pending lists what is
-open.
 
-![Routed partition](runs/fqs_bank_route.png)
+The top's second pass did not route in its spine: 12,991 router violations
+after two iterations, 93% of them between the partition rows, where the
+global route had filled M4 and M6 to 91% to 114% of their tracks
+(runs/fqs_spine.rst). Its one sign-off run failed routing, DRC, LVS, IR,
+slack, clocks and electrical on that layout (runs/fqs_signoff.rst). The
+third pass changed what those counts pointed at: the arbiter registers
+each bank's entry in the west strip, the spine holds cells only in its
+middle rows with bands free for pin access, the merge stands in a wider
+east strip, a buffer chain ahead of each clock gate brings its registers to
+the tree's mean, and the top's chains are stitched again by clock leaf
+after the tree (1,422 hold cells, against 4,978). Its global route meets
+timing after repair but keeps 1,043 of overflow, so no detailed route was
+started (runs/fqs_route.rst, third pass). The second revision is written as
+a scripted ECO (`make rev2`, eco/) and has run only on the second pass's
+routed top.
 
-![Routed top level, cells only](runs/fqs_route.png)
+![Routed top level, second pass, with its router violations](runs/fqs_route.png)
+
+![Placed top level, third pass](runs/fqs_place.png)
 
 ## Tools
 
@@ -94,6 +97,10 @@ kit comes from the OpenROAD flow's platform folder (`$FLOW_HOME`).
 | `make top-views` | the partition's LEF and its SS, TT and FF timing views, one corner a session |
 | `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks (outside CI) |
 | `make own-checks` | the project's own measurements on the newest databases |
+| `make rev2` | the second revision from the routed first revision: the ECO, route, GDS, pin comparison and change count |
+| `make signoff-rev2` | `signoff` on the second revision (signoff/fqs_rev2.toml) |
+| `make handoff-views` | GDS, LEF, Liberty at SS, TT and FF, east pin order, netlist, SPEF and SDC of both revisions under build/handoff |
+| `make formal-mutants` | the proofs of the surviving mutants (outside CI) |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `python3 -m pytest model` | the reference model's tests |
 
