@@ -25,23 +25,24 @@ cell sizes at the top level.
 Item                                First revision (``fqs``)    Second revision
                                                                 (``fqs_rev2``)
 ==================================  ==========================  ==========================
-die (x by y)                        534.816 x 223.560 um        518.616 x 223.560 um
-core                                1.080 to 533.736 um in x    1.080 to 517.536 um in x
-reserved east strip                 16.200 um, empty of cells   none
-east pins, x                        534.624 to 534.816 um       518.424 to 518.616 um
+die (x by y)                        536.112 x 223.560 um        519.750 x 223.560 um
+core                                1.080 to 535.032 um in x    1.080 to 518.670 um in x
+reserved east strip                 16.362 um, empty of cells   none
+east pins, x                        535.920 to 536.112 um       519.558 to 519.750 um
 west and south pins                 as listed below             identical
-M7 supply straps (VDD, VSS)         49, 50                      48, 48
+M7 supply straps (VDD, VSS)         *open*                      *open*
 top cells added, moved or removed   none                        *open* (``make rev2``,
                                                                 ``changes.txt``)
 ==================================  ==========================  ==========================
 
-The outline and pin figures are those of the first revision's routed
-database of the second pass (runs/fqs_route.rst) and of the second revision
-made from it, and are *open* for the final run of each. The ceded width is
-3.03% of the first revision's die width. It is the strip
-that the first revision's floorplan keeps free under a placement blockage,
-read from that database, so no cell of the first revision lies in it. Only
-wires to the east pins and the power grid cross it there.
+The outline figures are those of the third pass's floorplan
+(runs/fqs_route.rst), and the second revision's follow from it by the
+ceded width; both are *open* until each revision is routed. The ceded
+width is 3.05% of the first revision's die width. It is the strip that the
+first revision's floorplan keeps free under a placement blockage, read
+from that database, so no cell of the first revision lies in it. The global
+route keeps M2 to M5 and M7 out of it, so only the wires to the east pins
+on M6 and the power grid cross it there.
 
 Pins
 ----
@@ -55,7 +56,8 @@ Edge   Layer  Pins    Order
 west   M6     528     ``act_`` lanes 0 to 7 north to south, each lane's ``act_valid``,
                       ``act_ready`` and ``act_data`` bits together in an equal slice of
                       the edge
-east   M6     265     ``disp_`` lanes 0 to 3 north to south in the same way, with
+east   M6     265     ``disp_`` lanes 0 to 3 north to south in the same way, in a
+                      band of 100 um centred on the spine's height, with
                       ``disp_live`` at the end of lane 1
 south  M7     103     ``scan_in``, ``bar_ack``, ``bar_bucket``, ``rst_n``, ``clk``,
                       ``scan_en``, ``scan_mode``, ``bar_req``, ``bar_empty``,
@@ -68,8 +70,9 @@ Pins on M6 lie on M6 tracks in y, and pins on M7 on M7 tracks in x. The
 exact place of every pin is in the pin table of each revision
 (``fqs_pins.csv``), written from the routed database. The second revision's
 east pins are the first revision's, in the same order and at the same y,
-moved west by 16.200 um. Its west and south pins have the same names, layers
-and shapes as the first revision's. ``scripts/compare_pins.py`` checks both
+moved west by the ceded width (16.362 um on the third pass's floorplan).
+Its west and south pins have the same names, layers and shapes as the first
+revision's. ``scripts/compare_pins.py`` checks both
 statements on the two databases, and ``make rev2`` runs it.
 
 Clock

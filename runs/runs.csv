@@ -22,3 +22,10 @@ fqs_grt_b,fqs,5_1_grt,-0.3046,-39.867,-0.2204,186,,,commit d62a748; spine of 40 
 fqs_grt_probe_c,fqs,5_1_grt,-0.1283,-4.315,-0.0029,188,,,probe on fqs_grt_b's clock-tree database: clock nets routed first, alone
 fqs_grt_d,fqs,5_1_grt,-0.0534,-0.108,-0.0065,191,,,commit 0510da1; clock nets first; reset copies kept; after repair in its own session (before repair -0.1907 / -0.0236)
 fqs_route_e,fqs,5_2_route,,,,,12991,,copy of fqs_grt_d with the 793 edge pins turned; detailed route stopped after 2 iterations (35008 then 12991 violations; 93% in the spine)
+fqs_place_3a,fqs,4_place,0.0282,0.000,,,,,third pass; per-bank selection in the west strip; 40 spine rows; merge FIFOs settled along the spine (east strip 13.8%)
+fqs_place_3b,fqs,4_place,0.0039,0.000,,,,,20 spine rows with pin bands; merge seeded in the east strip; the arbiter's bank registers seeded at the columns by their synthesized names
+fqs_place_3c,fqs,4_place,0.0042,0.000,,,,,bank registers to the arbiter by their clock gate; after the tree -0.456 ns at the dispatch gates (merge over the strip's height); tree stopped
+fqs_cts_3d,fqs,5_1_cts,-0.0062,-0.011,0.0133,,,,merge in a 90 um band; east pins banded; clock gates delayed to their registers; chains restitched by leaf: 1975 hold cells (4978 before)
+fqs_grt_3d,fqs,5_1_grt,-0.7988,-67.622,0.0094,47156,,,spine M2 0.6 and M6 0.3 by region; merge at 94% in a 14.85 um east strip; not repaired
+fqs_cts_3e,fqs,5_1_cts,0.0031,0.000,0.0066,,,,strips 15.2 and 20.0 um; merge in a 140 um band; 1422 hold cells
+fqs_grt_3e,fqs,5_1_grt,-0.0019,-0.002,0.0016,1043,,,overflow before repair (-0.1295 ns then); spine M6 0.15 by region, M4 0.4 by layer; repair on placement then global-route parasitics; no detailed route started
