@@ -122,3 +122,81 @@ blocks also break were not judged; the SRAM has no layout and a typical-only
 timing view, so DRC and LVS take it as its LEF pins and paths through it are
 estimates; the IR drop is static with ideal supplies on the partition's 129
 M5 pin shapes.
+
+Clean rebuild
+-------------
+
+The partition was built again from synthesis in an empty folder, with
+``make BANK_DIR=build/fqs_bank_r4 THREADS=4 bank-cts`` and then
+``bank-final``, so that its database comes from the flow alone: eco.tcl names
+the feed buffer's net apart, and no net was renamed by hand. The SRAM clock
+branch is tapped earlier than in the third run (below). ``signoff run
+build/fqs_bank_r4/fqs_bank.toml --out build/fqs_bank_r4/signoff -j 4`` ran
+whole on it in 25 minutes, with a copy of the configuration whose ``[files]``
+point to that folder::
+
+    FAIL  routing      5 of 6 items passed, 858 s
+            fail rules/Short/M4: 1 in .../routing/violations.txt: inst:u_rings.g_near_ram[0].u_ram.u_macro and net7070 at 10.762 10.572 um
+    SIGNOFF FAIL fqs_bank (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The detailed route converged to 0 violations in 18 iterations (1 h 52 min at
+4 threads, 10.6 GB peak). The ECO stage found no router markers, inserted 67
+slew buffers in 56 nets and found no hold violation. Its incremental route
+then stopped after 46 iterations with one short: net7070, the output of the
+new slew buffer ``wire7070`` into write pins of the near ring SRAMs, runs on
+M4 into the obstruction of the mirrored ``u_rings.g_near_ram[0]``. eco.tcl
+gives a feed buffer only to nets under the detailed route's markers, so a
+marker left by its own route stays. Every other check passes, among them
+parasitics, gatesim and electrical, which failed on the renamed net before.
+
+SRAM clock branch
+~~~~~~~~~~~~~~~~~
+
+The tree stage used to hang the SRAM branch where the SRAMs meet the
+registers' mean arrival at SS less 15 ps. That put them 12.5 ps ahead of the
+mean at SS but only 5.7 ps ahead at FF, since the branch is mostly wire, and
+in the routed database of the third run they were 9.5 ps (SS) and 11.2 ps
+(FF) behind it. With the SRAM's 50 ps input hold, 24 SRAM input pins were
+within the 15 ps hold margin before repair at FF, the worst at -14.7 ps.
+Each tap of the tree was tried on the placed database of this run. Input hold
+at FF follows the branch's arrival at FF, and so does read-data setup at SS,
+while the address setup into the state SRAMs (from ``u_input.read_pointer``,
+30.7 ps in the third run) loses what the branch gains. The branch now hangs
+where the SRAMs meet the registers' mean at FF less 15 ps, and cts.tcl tries
+every tap and keeps the nearest, because the branch's own delay depends on
+where its source sits::
+
+    cts: macro branch on clknet_leaf_3_clk, macros at 218.8 ps, registers at 246.3 ps (SS)
+    cts: macro branch on clknet_leaf_3_clk, macros at 125.8 ps, registers at 141.7 ps (FF)
+
+The old rule gives the third run's tree exactly (the same log line and 2,335
+hold buffers), so its figures after the tree were read on that rebuild. The
+routed arrivals and the slack at the SRAMs were read with OpenROAD on the
+finish stage's own SPEF. The other figures are signoff's.
+
+===========================================  =====================  =====================
+Figure                                       Third run              Clean rebuild
+===========================================  =====================  =====================
+SRAM clock after the tree, SS and FF         233.7, 136.0 ps        218.8, 125.8 ps
+registers' mean after the tree, SS and FF    246.2, 141.7 ps        246.3, 141.7 ps
+SRAM inputs under 15 ps hold at FF, tree     24, worst -14.7 ps     4, worst -4.5 ps
+SRAM clock routed (mean), SS and FF          249.4, 150.8 ps        221.8, 129.6 ps
+registers' mean routed, SS and FF            239.9, 139.6 ps        240.6, 139.9 ps
+hold buffers at the tree, at global route    2,335, 66              2,298, 97
+SRAM input hold (FF), routed                 +10.2 ps               +28.1 ps
+SRAM input setup (SS), routed                +30.7 ps               +59.1 ps
+read-data setup (SS), routed                 +32.9 ps               +70.1 ps
+setup slack (worst, func SS)                 +0.0117 ns             +0.0078 ns
+hold slack (worst, func FF)                  +0.0073 ns             +0.0099 ns
+static IR drop                               0.27% (1.87 mV)        0.27% (1.86 mV)
+power (workload, TT)                         54.37 mW               54.36 mW
+utilization                                  51.95%                 51.95%
+router violations after the ECO              0                      1
+===========================================  =====================  =====================
+
+The worst setup path is now ``cfg_shift[1]`` to ``u_state.s1_bucket[4]``,
+which does not touch an SRAM. The pins are those of the third run, since
+pins.py did not change: a comparison of the two final databases found all
+209 ports on the same shapes. What signoff did not judge is as in the third
+run: the DRC deck ran on 36 of 132 windows, and 18,530 markers of 10 rules
+that stock blocks also break were not judged.

@@ -29,3 +29,4 @@ fqs_cts_3d,fqs,5_1_cts,-0.0062,-0.011,0.0133,,,,merge in a 90 um band; east pins
 fqs_grt_3d,fqs,5_1_grt,-0.7988,-67.622,0.0094,47156,,,spine M2 0.6 and M6 0.3 by region; merge at 94% in a 14.85 um east strip; not repaired
 fqs_cts_3e,fqs,5_1_cts,0.0031,0.000,0.0066,,,,strips 15.2 and 20.0 um; merge in a 140 um band; 1422 hold cells
 fqs_grt_3e,fqs,5_1_grt,-0.0019,-0.002,0.0016,1043,,,overflow before repair (-0.1295 ns then); spine M6 0.15 by region, M4 0.4 by layer; repair on placement then global-route parasitics; no detailed route started
+fqs_bank_rebuild_k,fqs_bank,signoff,0.0078,0.000,0.0099,0,1,6194,clean rebuild by make with the SRAM branch tapped at FF; SIGNOFF FAIL: one M4 short from the ECO's own slew buffer net at a mirrored SRAM; 28 checks passed

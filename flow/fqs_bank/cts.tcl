@@ -120,52 +120,49 @@ foreach inst [$block getInsts] {
     }
 }
 
-# the branch hangs where the macros meet the registers' mean arrival at the slow corner, less 15 ps
-# An early macro clock eases the macros' 50 ps hold at their inputs, and gives the read data more time.
+# the branch hangs where the macros meet the registers' mean arrival at the fast corner, less 15 ps
+# The macros hold their inputs for 50 ps at every corner, which binds at the fast corner. An earlier
+# branch also gives the read data more time, but takes as much from the address setup into the state
+# SRAMs at the slow corner.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
-proc mean_latency {pins} {
+proc mean_latency {pins corner} {
     sta::worst_slack_cmd max
     set total 0.0
     foreach pin $pins {
         set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
-        set total [expr {$total + [dict get $arrival clk ss]}]
+        set total [expr {$total + [dict get $arrival clk $corner]}]
     }
     return [expr {$total / [llength $pins]}]
-}
-
-proc net_arrival {net} {
-    sta::worst_slack_cmd max
-    set driver [$net getFirstOutput]
-    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk ss]
 }
 
 set register_pins {}
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
     lappend register_pins [sta::get_full_name $pin]
 }
-set target [expr {[mean_latency $register_pins] - 15e-12}]
-set tap [lindex $taps end]
-for {set round 0} {$round < 3} {incr round} {
-    [$trunk findITerm A] connect $tap
+set target [expr {[mean_latency $register_pins ff] - 15e-12}]
+
+# every tap is tried, since the branch's own delay depends on where its source sits
+set tap ""
+set best Inf
+foreach net $taps {
+    [$trunk findITerm A] connect $net
     estimate_parasitics -placement
-    set branch [expr {[mean_latency $macro_clock_pins] - [net_arrival $tap]}]
-    set chosen $tap
-    foreach net $taps {
-        if {abs([net_arrival $net] + $branch - $target) < abs([net_arrival $chosen] + $branch - $target)} {
-            set chosen $net
-        }
+    set miss [expr {abs([mean_latency $macro_clock_pins ff] - $target)}]
+    if {$miss < $best} {
+        set best $miss
+        set tap $net
     }
     [$trunk findITerm A] disconnect
-    if {$chosen eq $tap} break
-    set tap $chosen
 }
 [$trunk findITerm A] connect $tap
 estimate_parasitics -placement
-puts [format "cts: macro branch on %s, macros at %.1f ps, registers at %.1f ps" [$tap getName] \
-    [expr {[mean_latency $macro_clock_pins] * 1e12}] [expr {[mean_latency $register_pins] * 1e12}]]
+foreach corner {ss ff} {
+    puts [format "cts: macro branch on %s, macros at %.1f ps, registers at %.1f ps (%s)" [$tap getName] \
+        [expr {[mean_latency $macro_clock_pins $corner] * 1e12}] \
+        [expr {[mean_latency $register_pins $corner] * 1e12}] [string toupper $corner]]
+}
 detailed_placement
 
 # port budgets now follow the tree's mean arrival
