@@ -14,28 +14,28 @@ block drives or samples at the rising edge that ends cycle t.
 Ports
 -----
 
-============  ==============  =====  =====  ==============================================
-Edge          Port            Dir    Width  Function
-============  ==============  =====  =====  ==============================================
-west          ``act_valid``   in     8      lane ``i`` offers a word
-west          ``act_data``    in     512    lane ``i`` at bits ``64i+63:64i``
-west          ``act_ready``   out    8      lane ``i`` takes the word offered (registered)
-east          ``disp_valid``  out    4      lane ``j`` carries a dispatched word
-east          ``disp_data``   out    256    lane ``j`` at bits ``64j+63:64j``
-east          ``disp_credit`` in     4      one pulse returns one credit to lane ``j``
-east          ``disp_live``   out    1      the dispatch side is out of reset and cleared
-south         ``bar_req``     out    1      the current bucket is drained here
-south         ``bar_next``    out    32     lowest bucket holding work, all ones when none
-south         ``bar_empty``   out    1      no work is held or in flight
-south         ``bar_ack``     in     1      one-cycle pulse: advance the current bucket
-south         ``bar_bucket``  in     32     the new current bucket, valid with ``bar_ack``
-south         ``clk``         in     1      clock
-south         ``rst_n``       in     1      reset, active low, asynchronous to ``clk``
-south         ``scan_en``     in     1      scan shift enable
-south         ``scan_mode``   in     1      scan test mode
-south         ``scan_in``     in     16     one bit per scan chain
-south         ``scan_out``    out    16     one bit per scan chain
-============  ==============  =====  =====  ==============================================
+============  ===============  =====  =====  ==============================================
+Edge          Port             Dir    Width  Function
+============  ===============  =====  =====  ==============================================
+west          ``act_valid``    in     8      lane ``i`` offers a word
+west          ``act_data``     in     512    lane ``i`` at bits ``64i+63:64i``
+west          ``act_ready``    out    8      lane ``i`` takes the word offered (registered)
+east          ``disp_valid``   out    4      lane ``j`` carries a dispatched word
+east          ``disp_data``    out    256    lane ``j`` at bits ``64j+63:64j``
+east          ``disp_credit``  in     4      one pulse returns one credit to lane ``j``
+east          ``disp_live``    out    1      the dispatch side is out of reset and cleared
+south         ``bar_req``      out    1      the current bucket is drained here
+south         ``bar_next``     out    32     lowest bucket holding work, all ones when none
+south         ``bar_empty``    out    1      no work is held or in flight
+south         ``bar_ack``      in     1      one-cycle pulse: advance the current bucket
+south         ``bar_bucket``   in     32     the new current bucket, valid with ``bar_ack``
+south         ``clk``          in     1      clock
+south         ``rst_n``        in     1      reset, active low, asynchronous to ``clk``
+south         ``scan_en``      in     1      scan shift enable
+south         ``scan_mode``    in     1      scan test mode
+south         ``scan_in``      in     16     one bit per scan chain
+south         ``scan_out``     out    16     one bit per scan chain
+============  ===============  =====  =====  ==============================================
 
 In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
 

@@ -16,35 +16,35 @@ partition, ``fqs_bank``, under the top level ``fqs``.
 Units
 -----
 
-===================  ==========  ======================================================
-Unit                 Level       Function
-===================  ==========  ======================================================
-``fqs_bank_input``   partition   input register and credit-returning input FIFO,
-                                 bucket computation (``distance >> shift``)
-``fqs_state_pipe``   partition   TAS and RET arbitration, three-stage state pipeline
-                                 with word forwarding
-``fqs_ring_ctrl``    partition   near and far ring pointers, ring writes, prefetch into
-                                 the head buffers, far recirculation, far minimum
-``fqs_head_buffer``  partition   one per near ring, ``HEAD_DEPTH`` entries in flops
-``fqs_bank_output``  partition   output register and credits toward the merge
-``fqs_sram``         partition   wrapper of ``fakeregfile_128x64``
-``fqs_ingress``      top, 8      input register, 2-entry skid, registered
-                                 ``act_ready``, type decode
-``fqs_config``       top         lane 0 configuration registers, stop and clear
-``fqs_xbar_arbiter`` top         per-bank round robin over lanes, credit counter per
-                                 bank, the granted lane's entry selected and
-                                 registered per bank
-``fqs_xbar_column``  top, 4      column ``c``: registers for banks ``2c`` and
-                                 ``2c+1`` next to their pins
-``fqs_merge``        top         one FIFO per bank, 8-to-4 round-robin merge
-``fqs_dispatch``     top, 4      dispatch register and credit counter per lane
-``fqs_advance``      top         gathers status, drives ``bar_req`` and
-                                 ``bar_empty``, applies ``bar_ack``, broadcasts B;
-                                 the four-stage minimum behind ``bar_next`` sits
-                                 in ``fqs`` along the spine
-``fqs_reset_sync``   top         reset synchronizer and reset stages
-``fqs_clock_gate``   both        wrapper of ``ICGx1_ASAP7_75t_R``
-===================  ==========  ======================================================
+====================  ==========  ======================================================
+Unit                  Level       Function
+====================  ==========  ======================================================
+``fqs_bank_input``    partition   input register and credit-returning input FIFO,
+                                  bucket computation (``distance >> shift``)
+``fqs_state_pipe``    partition   TAS and RET arbitration, three-stage state pipeline
+                                  with word forwarding
+``fqs_ring_ctrl``     partition   near and far ring pointers, ring writes, prefetch into
+                                  the head buffers, far recirculation, far minimum
+``fqs_head_buffer``   partition   one per near ring, ``HEAD_DEPTH`` entries in flops
+``fqs_bank_output``   partition   output register and credits toward the merge
+``fqs_sram``          partition   wrapper of ``fakeregfile_128x64``
+``fqs_ingress``       top, 8      input register, 2-entry skid, registered
+                                  ``act_ready``, type decode
+``fqs_config``        top         lane 0 configuration registers, stop and clear
+``fqs_xbar_arbiter``  top         per-bank round robin over lanes, credit counter per
+                                  bank, the granted lane's entry selected and
+                                  registered per bank
+``fqs_xbar_column``   top, 4      column ``c``: registers for banks ``2c`` and
+                                  ``2c+1`` next to their pins
+``fqs_merge``         top         one FIFO per bank, 8-to-4 round-robin merge
+``fqs_dispatch``      top, 4      dispatch register and credit counter per lane
+``fqs_advance``       top         gathers status, drives ``bar_req`` and
+                                  ``bar_empty``, applies ``bar_ack``, broadcasts B;
+                                  the four-stage minimum behind ``bar_next`` sits
+                                  in ``fqs`` along the spine
+``fqs_reset_sync``    top         reset synchronizer and reset stages
+``fqs_clock_gate``    both        wrapper of ``ICGx1_ASAP7_75t_R``
+====================  ==========  ======================================================
 
 Pipeline
 --------
@@ -253,12 +253,13 @@ Each credit loop is sized to its round trip at the rate it must carry.
 ======================  =================================================  =========  =====
 Loop                    Round trip                                         Cycles     Depth
 ======================  =================================================  =========  =====
-crossbar to bank input  grant in cycle 1, S0 pop in cycle 4, ``in_credit``  5          8
-                        high in cycle 5, usable by the arbiter in cycle 6
+crossbar to bank input  grant in cycle 1, S0 pop in cycle 4,               5          8
+                        ``in_credit`` high in cycle 5, usable by the
+                        arbiter in cycle 6
 bank output to merge    RET S0 reserves in cycle 7, merge pops in cycle      5          4
-                        10, ``out_credit`` high in cycle 11, usable by RET
-                        S0 in cycle 12
-dispatch lane           ``disp_valid`` in cycle t, credit pulse in cycle     4 or more  15
+                        10, ``out_credit`` high in cycle 11, usable by
+                        RET S0 in cycle 12
+dispatch lane           ``disp_valid`` in cycle t, credit pulse in cycle    4 or more  15
                         t+2 at the earliest, registered, counted in t+3,
                         usable for a word in t+4
 ======================  =================================================  =========  =====

@@ -86,7 +86,7 @@ Stage                       Setup (SS)   Hold (FF)    Overflow  Area
 ==========================  ===========  ===========  ========  ==========
 placement, ideal clock      +0.050 ns                           5,795 um2
 clock tree, repaired        +0.021 ns    +0.014 ns              6,086 um2
-global route, before repair -0.134 ns    -0.003 ns    0
+global route, unrepaired    -0.134 ns    -0.003 ns    0
 global route, repaired      +0.002 ns    -0.011 ns    0
 ==========================  ===========  ===========  ========  ==========
 
