@@ -259,7 +259,7 @@ crossbar to bank input  grant in cycle 1, S0 pop in cycle 4,               5    
 bank output to merge    RET S0 reserves in cycle 7, merge pops in cycle      5          4
                         10, ``out_credit`` high in cycle 11, usable by
                         RET S0 in cycle 12
-dispatch lane           ``disp_valid`` in cycle t, credit pulse in cycle    4 or more  15
+dispatch lane           ``disp_valid`` in cycle t, credit pulse in cycle   4 or more  15
                         t+2 at the earliest, registered, counted in t+3,
                         usable for a word in t+4
 ======================  =================================================  =========  =====
