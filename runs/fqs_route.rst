@@ -380,3 +380,33 @@ unchanged. After repair::
 The repair session's incremental route writes no congestion report, and
 the GCell usage that it stores reads no overflow, as on the second pass,
 so the overflow after repair is not known.
+
+Thirty congestion iterations. The same tree was routed again with
+``TOP_GRT_ITERATIONS=30`` in a copy of the build folder (build/fqs_gr30,
+4 threads, 90 minutes), to see whether the router clears the clusters
+itself::
+
+    Total          5261800       1563447           29.71%             6 /  6 / 316
+    [INFO GRT-0018] Total wirelength: 1003544 um
+    route: global route: ss setup wns -713.0 tns -100718.3, hold wns 24.6 tns 0.0 ps
+    route: global route: ff setup wns -408.5 tns -1467.1, hold wns -24.3 tns -28.8 ps
+
+The overflow fell from 1,043 to 316 by detours: the wirelength rose from
+809,030 to 1,003,544 um and setup from -129.5 to -713.0 ps. More iterations
+are not the cure; the clusters at the spine's west end, at the channel
+crossings and at the east end of column 3 need room at those places.
+
+What the next pass needs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third pass meets timing after repair on its global routes, with the
+spine at 53% to 88% of its tracks, so the detailed route should be judged
+next, once the overflow clusters are cleared where they form: the turn of
+the 360 entry nets from the west strip into the spine (the arbiter's bank
+registers could start spread over the strip's height, facing the rows of
+M6 over the partitions), the channel crossings, where one partition's
+output pins and the next one's input pins meet (the pin groups could stand
+further from the partition corners), and the east end of column 3, where
+the east strip, now 33.9% full, has room to move the merge's inputs west of
+its edge. The west strip is at 50.1% after repair and needs about 0.5 um
+more width, which the east strip can give.

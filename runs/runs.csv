@@ -30,3 +30,4 @@ fqs_grt_3d,fqs,5_1_grt,-0.7988,-67.622,0.0094,47156,,,spine M2 0.6 and M6 0.3 by
 fqs_cts_3e,fqs,5_1_cts,0.0031,0.000,0.0066,,,,strips 15.2 and 20.0 um; merge in a 140 um band; 1422 hold cells
 fqs_grt_3e,fqs,5_1_grt,-0.0019,-0.002,0.0016,1043,,,overflow before repair (-0.1295 ns then); spine M6 0.15 by region, M4 0.4 by layer; repair on placement then global-route parasitics; no detailed route started
 fqs_bank_rebuild_k,fqs_bank,signoff,0.0078,0.000,0.0099,0,1,6194,clean rebuild by make with the SRAM branch tapped at FF; SIGNOFF FAIL: one M4 short from the ECO's own slew buffer net at a mirrored SRAM; 28 checks passed
+fqs_grt_3e30,fqs,5_1_grt_route,-0.7130,-100.718,-0.0243,316,,,the third pass's tree routed with 30 congestion iterations: overflow 1043 -> 316 by detours (wirelength 809030 -> 1003544 um); not repaired
