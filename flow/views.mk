@@ -33,9 +33,12 @@ $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).spef &: $(2)/6_final.odb
 	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/fqs/%.sdc
+# the constraints of each mode, resolved on the routed layout at the slow corner and written out
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(2)/6_final.odb constraints/fqs/%.sdc flow/views_sdc.tcl
 	mkdir -p $$(@D)
-	cp $$< $$@
+	CORNER_LIB_FILES="$(call corner_libs,SS) $(BANK_VIEWS)/fqs_bank_ss.lib" INPUT=$(2)/6_final.odb \
+	SPEF=$(2)/6_final.spef SDC=constraints/fqs/$$*.sdc OUTPUT=$$@ \
+	  $(OPENROAD) flow/views_sdc.tcl > $(HANDOFF_DIR)/$(1)/$(1)_$$*_sdc.log 2>&1
 
 $(HANDOFF_DIR)/$(1)/$(1)_pins.csv: $(2)/6_final.odb scripts/compare_pins.py
 	mkdir -p $$(@D)
