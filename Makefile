@@ -190,15 +190,19 @@ signoff:
 	$(MAKE) bank-final bank-route-picture
 	$(MAKE) top-views
 	$(MAKE) top-final top-route-picture
+	$(MAKE) rev2
 	$(MAKE) signoff-run
+	$(MAKE) handoff-views
 
 signoff-run:
 	@mkdir -p build/signoff; failed=""; \
 	{ $(call signoff_verdict,signoff/fqs_bank.toml,$(SIGNOFF_BANK)); } || failed="$$failed fqs_bank"; \
 	{ $(call signoff_verdict,signoff/fqs.toml,$(SIGNOFF_TOP)); } || failed="$$failed fqs"; \
+	$(MAKE) signoff-rev2 || failed="$$failed fqs_rev2"; \
 	$(MAKE) own-checks SIGNOFF_BANK=$(SIGNOFF_BANK) SIGNOFF_TOP=$(SIGNOFF_TOP) || failed="$$failed own-checks"; \
+	$(MAKE) rev2-checks || failed="$$failed rev2-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: both levels SIGNOFF PASS, own checks pass"
+	echo "signoff: fqs_bank, fqs and fqs_rev2 SIGNOFF PASS, own checks pass"
 
 # the CI checks, as .ci/run calls them
 .PHONY: ci

@@ -442,22 +442,32 @@ Item                                   Value
 =====================================  =====================================
 partition ``wp`` x ``hp``              118.368 x 104.760 um
 edge margin ``e``, partition halo      1.08 um, 0.54 um
-column channel ``c``                   2.592 um (no cells, no pins)
-top cells, synthesized                 15,739 (5,354 flip-flops)
-west strip ``ww`` (growth 90%)         20.41 um
+column channel ``c``                   1.728 um (no cells, no pins)
+top cells, synthesized                 15,747 (5,354 flip-flops)
+west strip ``ww`` (growth 45%)         16.362 um
 spine ``hs``                           11.88 um, 5.40 um of rows
-east strip ``we`` (growth 45%)         14.85 um
-reserved east strip                    16.36 um (3.05%)
-die                                    536.1 x 223.6 um (2.40:1)
-second revision die                    519.8 x 223.6 um
+east strip ``we`` (growth 100%)        21.492 um
+reserved east strip                    16.200 um (3.02%)
+die                                    536.112 x 223.560 um (2.40:1)
+second revision die                    519.912 x 223.560 um
 =====================================  =====================================
 
-With the growth above the strips would need 22.5 um and 16.4 um at 50%,
-and the area goal leaves 35.3 um for both, so they are planned at 54%. The
-growth figures are upper bounds taken from the previous layout, whose west
-strip carried about 5,000 hold cells for scan hops between clock branches.
-The placed layout reads 31.7% west, 37.8% spine and 37.6% east, and the
-routed figures are measured on the layout (R23). The channels, margins, pin
+With the growth above the strips would need 17.2 um and 22.6 um at 50%,
+and the area goal leaves 37.9 um for both, so they are planned at about
+51%. The growth figures are upper bounds: the east strip is sized for the
+merge's wires rather than its cells, since every partition output turns
+north or south into it from the spine's end, and the routed figures are
+measured on the layout (R23). The column channels were 2.592 um on the
+third pass and held no global-route overflow, while the east strip's corner
+with the spine held most of it; at 1.728 um they leave the strips 2.6 um
+more (runs/fqs_route.rst, fourth pass).
+
+Where the spine starts, the west strip keeps a notch without rows, 4.32 um
+wide and 8.1 um beyond each partition edge, for the 472 entries of the
+arbiter's bank registers that turn into the spine there; those registers
+start over 120 um of the strip's height. On the third pass they and their
+logic filled 64% of the strip within 20 um of the spine's height, and the
+global route overflowed there. The channels, margins, pin
 bands and reserved strip have no rows. The registers of the advance
 controller and the reset stages start in the spine rows where they cross
 the centre channel, and are held there through global placement.

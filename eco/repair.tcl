@@ -1,3 +1,5 @@
+# A scripted ECO on a routed top: repair on its extracted wires, legalization of the changed cells, and
+# global routes for every net without wires. The first revision's ECO stage and the second revision use it.
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
@@ -27,13 +29,9 @@ proc report_corners {stage} {
 }
 
 # routing layers and capacities of the flow's global route
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M5 0.25
-set_global_routing_layer_adjustment M6 0
-set_global_routing_layer_adjustment M7 0.1
+source flow/fqs/grt_layers.tcl
 
-# cells and connections of the first revision
+# cells and connections of the routed database
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -62,14 +60,15 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $cut_nets] nets without wires"
 
-# timing on the first revision's extracted wires, which are longer than the new ones on the moved pins
+# timing on the routed database's extracted wires; in the second revision those of the first, which are
+# longer than the new ones on the moved pins
 foreach corner {ss ff} {
     read_spef -corner $corner $::env(SPEF)
 }
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
-report_corners "first revision"
+report_corners "routed"
 
 # buffering and sizing at the top only
 # The netlist is frozen but for buffers and sizes, so gate cloning, pin swaps and buffer removal stay

@@ -139,11 +139,31 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/stamp/route
 	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
 	  $(OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_2_route.log 2>&1
 
+# the ECO stage: repair on the routed database's extracted wires, then the detailed route of the nets that
+# it touched, with the route stage's own script
+TOP_ECO_BUFFER_PERCENT ?= 5
+$(TOP_DIR)/stamp/extract: FORCE
+	@$(call top_stamp,extract,,flow/fqs_bank/extract.tcl flow/common/platform.tcl)
+
+$(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/stamp/extract
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs_bank/extract.tcl > $(TOP_DIR)/5_2_extract.log 2>&1
+
+$(TOP_DIR)/stamp/eco: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
+	@$(call top_stamp,eco,$(TOP_ECO_BUFFER_PERCENT),eco/repair.tcl flow/fqs/grt_layers.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+
+$(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef $(TOP_DIR)/stamp/eco
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ SPEF=$(TOP_DIR)/5_2_route.spef ECO_BUFFER_PERCENT=$(TOP_ECO_BUFFER_PERCENT) \
+	  $(OPENROAD) eco/repair.tcl > $(TOP_DIR)/5_3_repair.log 2>&1
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_DIR)/stamp/route
+	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
+	  $(OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_3_eco.log 2>&1
+
 $(TOP_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 	@$(call top_stamp,finish,,flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
 
 # fill and the hand-off netlist, DEF and parasitics beside the database
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/stamp/finish
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/stamp/finish
 	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/finish.tcl > $(TOP_DIR)/6_final.log 2>&1
 
 # the partition's cell takes its layout from the partition's own GDS; with BANK_GDS empty it stays an
@@ -152,10 +172,11 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/fqs/gds.py $(BANK_GDS)
 	$(TOP_ENV) CELL_GDS_FILES="$(BANK_GDS_FILES)" PARTITION_GDS_FILES="$(BANK_GDS)" \
 	  $(PYTHON_EXE) flow/fqs/gds.py $(TOP_DIR)/6_final.def $@ > $(TOP_DIR)/6_final_gds.log 2>&1
 
-.PHONY: top-cts top-grt top-route top-final top-route-picture
+.PHONY: top-cts top-grt top-route top-eco top-final top-route-picture
 top-cts: $(TOP_DIR)/5_1_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.gds
 
 # picture of the placed top, from its DEF

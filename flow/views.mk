@@ -28,10 +28,12 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/6_final.gds
 	cp $$< $$@
 
 # the finish writes the netlist and the parasitics beside the database
-$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).spef &: $(2)/6_final.odb
+# The kit has one set of extraction rules (a typical RC corner), so the parasitics of every corner are
+# the same extraction, given under each corner's name.
+$(HANDOFF_DIR)/$(1)/$(1).v $(addprefix $(HANDOFF_DIR)/$(1)/$(1)_,ss.spef tt.spef ff.spef) &: $(2)/6_final.odb
 	mkdir -p $$(@D)
 	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	for corner in ss tt ff; do cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.spef; done
 
 # the constraints of each mode, resolved on the routed layout at the slow corner and written out
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(2)/6_final.odb constraints/fqs/%.sdc flow/views_sdc.tcl
@@ -45,7 +47,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_pins.csv: $(2)/6_final.odb scripts/compare_pins.py
 	$(OPENROAD_VIEWS_PYTHON) scripts/compare_pins.py --table $(2)/6_final.odb $$@ > $(HANDOFF_DIR)/$(1)/$(1)_pins.log 2>&1
 
 .PHONY: views-$(1)
-views-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef _ss.lib _tt.lib _ff.lib _pins.csv .v .spef _func.sdc _shift.sdc)
+views-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef _ss.lib _tt.lib _ff.lib _pins.csv .v _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc)
 handoff-views: views-$(1)
 endef
 

@@ -410,3 +410,111 @@ further from the partition corners), and the east end of column 3, where
 the east strip, now 33.9% full, has room to move the merge's inputs west of
 its edge. The west strip is at 50.1% after repair and needs about 0.5 um
 more width, which the east strip can give.
+
+Fourth pass: room where the overflow formed
+--------------------------------------------
+
+Where the third pass's overflow lay. Scratch scripts on OpenDB (not kept in
+the repository) summed the GCells over capacity of build/fqs/5_1_grt_route.odb
+in 10 um bins (x, y of the bin's corner, overflow), and listed the nets with
+guides and the cells in the worst bins::
+
+    (490,110) 147  (490,100) 91  (490,120) 85  (500,120) 79  (510,120) 73  (490,90) 71
+    (10,100) 70    (500,100) 43  (500,110) 41  (10,110) 39   (250,110) 25  (10,90) 22
+
+About 660 of the 1,043 lay within 30 um of the corner where the spine meets
+the east strip (x = 485 to 520 um, y = 75 to 135 um), about 175 where the
+west strip meets the spine (x = 10 to 20 um, y = 90 to 130 um), and about 60
+at the centre channel. In the east corner (x = 489 to 498 um, y = 88 to
+125 um) 849 nets had guides: 98 partition ``out_entry`` nets of column 3
+(the partitions' output pins occupy the last 22 um of each partition's
+spine edge), 273 merge cells and the placement's repeaters in the spine's
+last 29 um, and the nets of the merge's input logic. In the west corner
+the arbiter's bank registers and their logic filled 64% of the strip's area
+within 20 um of the spine's height (441 of 685 um2), and their 472 entries
+turned into the spine there.
+
+Global route with the other router. ``global_route -use_cugr`` on the third
+pass's tree (build/s5/cugr, 4 threads, 38 s) left 29,439 of wire overflow
+on 14,573 nets and read -1,848.6 ps at SS; not pursued.
+
+First try (build/fqs4): the west strip keeps a notch without rows where the
+spine starts (4.32 um wide, 8.1 um beyond each partition edge), the
+arbiter's bank registers start over 120 um of the strip's height, the spine's
+last 27 um hold no rows, and the east strip gives the west 1.0 um (west
+16.254 um, east 19.008 um). Placed +13.7 ps at SS; after the tree -25.3 ps
+SS, hold +22.6 ps SS and +9.0 ps FF; the partitions' registers 22.6 ps
+before the top's mean. The global route::
+
+    M3              605212        226271           37.39%             0 /  4 / 683
+    M5              426723        154197           36.14%             0 /  6 / 1239
+    M6             1398909        374473           26.77%             4 /  1 / 457
+    Total          5272964       1367237           25.93%            12 / 17 / 2947
+    route: global route: ss setup wns -477.9 tns -71943.8, hold wns 8.3 tns 0.0 ps
+
+The west corner held no overflow any more, but the east corner held about
+2,700: M3 and M5 over the whole width of the narrower east strip (100 to 130
+in each 4 um of its width) and M5 in the reserved strip (580, where only M6
+is open), since the merge's input logic had moved from the spine into the
+strip. The east strip needs more room, not less, and the spine's east end
+keeps its rows. Repair reached -60.2 ps at SS; no detailed route.
+
+Second try, two variants side by side at 4 threads each. Both keep the west
+notch and the arbiter's spread, give the spine's east end its rows back, and
+narrow the column channels from 2.592 to 1.728 um, which leaves the strips
+2.6 um more (west 16.362 um, east 21.492 um; reserved strip 16.200 um, 3.0%).
+
+* build/fqs5p: the merge starts in a 180 um band, and the global route holds
+  the spine's last 60 um at M2 0.65 and M6 0.5 by region, so that the
+  outputs bound for the merge rise over the partition rows earlier. Placed
+  +16.0 ps at SS; after the tree -7.8 ps SS, hold +27.3 ps SS and +14.5 ps
+  FF; the partitions' registers at 468.8 ps SS. The global route::
+
+      M2              325349        134090           41.21%             3 /  0 / 244
+      M4              363864        165246           45.41%             3 /  0 / 560
+      M6             1391644        386082           27.74%             5 /  0 / 1241
+      Total          5250840       1436203           27.35%            12 /  8 / 2082
+      route: global route: ss setup wns -309.0 tns -28185.8, hold wns 25.8 tns 0.0 ps
+
+  The vertical overflow in the east strip was gone (M3 13, M5 13), but the
+  held spine end pushed the wires onto M6 over the partitions right at the
+  corner: 1,870 of the overflow lay at x = 480 to 500 um, y = 80 to 130 um.
+  Its repair was stopped.
+
+* build/fqs5r: the same placement and tree as build/fqs5p, routed without
+  the region adjustments at the spine's end::
+
+      M2              335133        142981           42.66%             3 /  0 / 207
+      M4              363864        162420           44.64%             3 /  0 / 172
+      M6             1399124        376093           26.88%             3 /  0 / 535
+      Total          5268104       1392867           26.44%            10 / 10 / 964
+
+  Stopped before its timing was read: with the merge over 180 um the
+  router's demand was 1,392,867 against 1,259,650 with the 140 um band
+  below.
+
+* build/fqs5q: the merge in its 140 um band, no region adjustment at the
+  spine's end. Placed +6.4 ps at SS; after the tree +2.7 ps SS, hold +38.2 ps
+  SS and +4.7 ps FF. The global route::
+
+      M2              334989        136032           40.61%             2 /  0 / 73
+      M4              363864        152192           41.83%             2 /  0 / 77
+      M6             1399124        355402           25.40%             3 /  0 / 171
+      Total          5267960       1259650           23.91%             8 /  6 / 343
+      [INFO GRT-0018] Total wirelength: 806402 um
+      route: global route: ss setup wns -343.4 tns -9836.8, hold wns 23.7 tns 0.0 ps
+      route: global route: ff setup wns 176.4 tns 0.0, hold wns 5.1 tns 0.0 ps
+
+  The overflow fell from 1,043 to 343 at the third pass's wirelength, in
+  small clusters: about 110 at the centre channel, 70 at the east corner,
+  35 in column 1 at the spine and 60 over the south partitions at y = 50 um.
+
+  Repair on the global routes of build/fqs5q (now build/fqs)::
+
+      route: design rules repaired: ss setup wns -284.9 tns -5204.6, hold wns -13.4 tns -13.4 ps
+      route: repaired: ss setup wns -10.8 tns -10.8, hold wns 24.3 tns 0.0 ps
+      route: repaired: ff setup wns 228.6 tns 0.0, hold wns 10.2 tns 0.0 ps
+
+  scripts/measure_utilization.py on the repaired database: west 47.9%,
+  spine 35.7%, east 30.9% (placed cells), channels 1.728 um, spine
+  11.880 um, all within their limits.

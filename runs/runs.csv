@@ -31,3 +31,9 @@ fqs_cts_3e,fqs,5_1_cts,0.0031,0.000,0.0066,,,,strips 15.2 and 20.0 um; merge in 
 fqs_grt_3e,fqs,5_1_grt,-0.0019,-0.002,0.0016,1043,,,overflow before repair (-0.1295 ns then); spine M6 0.15 by region, M4 0.4 by layer; repair on placement then global-route parasitics; no detailed route started
 fqs_bank_rebuild_k,fqs_bank,signoff,0.0078,0.000,0.0099,0,1,6194,clean rebuild by make with the SRAM branch tapped at FF; SIGNOFF FAIL: one M4 short from the ECO's own slew buffer net at a mirrored SRAM; 28 checks passed
 fqs_grt_3e30,fqs,5_1_grt_route,-0.7130,-100.718,-0.0243,316,,,the third pass's tree routed with 30 congestion iterations: overflow 1043 -> 316 by detours (wirelength 809030 -> 1003544 um); not repaired
+fqs_grt_cugr,fqs,5_1_grt_route,-1.8486,-121.975,-0.0848,29439,,,the third pass's tree with global_route -use_cugr; wire overflow on 14573 nets; not pursued
+fqs_grt_4a,fqs,5_1_grt_route,-0.4779,-71.944,0.0083,2947,,,west notch and arbiter registers over 120 um; spine's last 27 um without rows; east strip 19.0 um; east corner about 2700; repaired to -0.0602 ns
+fqs_grt_5p,fqs,5_1_grt_route,-0.3090,-28.186,-0.0009,2082,,,channels 1.728 um; east strip 21.5 um; merge band 180 um; spine's last 60 um held at M2 0.65 and M6 0.5; corner overflow on M6 over the partitions; repair stopped
+fqs_grt_5r,fqs,5_1_grt_route,,,,964,,,as fqs_grt_5p without the spine-end region adjustments; stopped before its timing was read
+fqs_grt_5q,fqs,5_1_grt_route,-0.3434,-9.837,0.0051,343,,,channels 1.728 um; strips 16.4 and 21.5 um; west notch; arbiter registers over 120 um; merge band 140 um; 10 congestion iterations
+fqs_grt_5q_repaired,fqs,5_1_grt,-0.0108,-0.011,0.0102,,,,fqs_grt_5q after repair on global-route parasitics; west 47.9% spine 35.7% east 30.9%; overflow after repair not reported by the tool

@@ -19,10 +19,11 @@ start = "$base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pin_order"]
 reason = "second revision: the east strip of 3% of the width is ceded and the east pins move west with the edge, so pin shapes, outline and placement change by design"
 
-# the first revision's die of 534.816 um less the east 3% of its width, at the same height
+# the first revision's die of 536.112 um less its reserved east strip of 16.200 um (3.0% of its width), at
+# the same height
 [[goal]]
 figure = "die_width_um"
-max = 518.77
+max = 519.912
 
 [[goal]]
 figure = "die_height_um"

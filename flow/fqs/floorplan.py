@@ -25,8 +25,11 @@ TAP_SHARE = 0.02
 EDGE = 1.08
 HALO = 0.54
 # The column channels carry no top cells and no partition pins, so they are kept narrow and the width
-# goes to the strips.
-COLUMN_CHANNEL = 2.4
+# goes to the strips. At 2.592 um they held no global-route overflow on the third pass, while the east
+# strip, where every output of the partitions turns north or south to the merge, held most of it, and the
+# west strip was at 50.1% after repair. At 1.728 um (on top of the partitions' own 1.465 um of
+# unobstructed edge) they leave the strips 2.6 um more, shared in proportion to their needs.
+COLUMN_CHANNEL = 1.6
 # the outline's goal, which caps the width once the height is set by the partitions
 DIE_AREA_LIMIT = 120000.0
 WIDEST_CHANNEL = 12.0
@@ -40,6 +43,11 @@ SPINE_ROUTING_ROWS = 40 * 0.27
 # 12,060 violations there, on M2 to M4 around the partition pins, so a band along each partition edge
 # stays free of rows for pin access and for the wires that turn into the spine.
 SPINE_CELL_ROWS = 20
+# The west strip keeps a notch free of rows where the spine starts. The arbiter's bank registers and
+# their logic filled 64% of the strip's area within 20 um of the spine's height, and their 472 entries
+# turned into the spine there: 175 of the overflow lay at x = 10 to 20 um, y = 90 to 130 um.
+WEST_NOTCH_WIDTH = 4.32
+WEST_NOTCH_REACH = 8.1
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -249,6 +257,19 @@ spine_box = (first_column - HALO, south_row + partition_height + HALO + pin_band
              north_row - HALO - pin_band)
 east_box = (east_start, EDGE, east_start + east, height - EDGE)
 boxes = {"west": west_box, "spine": spine_box, "east": east_box}
+# rows: the regions less the west strip's notch
+notch_x0 = west_box[2] - WEST_NOTCH_WIDTH
+notch_y0 = south_row + partition_height - WEST_NOTCH_REACH
+notch_y1 = north_row + WEST_NOTCH_REACH
+row_boxes = [
+    ("west", (west_box[0], west_box[1], west_box[2], notch_y0)),
+    ("west", (west_box[0], notch_y0, notch_x0, notch_y1)),
+    ("west", (west_box[0], notch_y1, west_box[2], west_box[3])),
+    ("spine", spine_box),
+    ("east", east_box),
+]
+print(f"floorplan: no rows in x = {notch_x0:.3f} to {west_box[2]:.3f} um, y = {notch_y0:.3f} to {notch_y1:.3f} um "
+      f"of the west strip")
 
 site = None
 row_pattern = []
@@ -261,7 +282,7 @@ site_width = site.getWidth()
 core = block.getCoreArea()
 row_count = 0
 for y, orientation in sorted(row_pattern):
-    for name, (x0, y0, x1, y1) in boxes.items():
+    for name, (x0, y0, x1, y1) in row_boxes:
         if y < um(y0) or y + row_height > um(y1):
             continue
         start = core.xMin() + math.ceil((um(x0) - core.xMin()) / site_width) * site_width

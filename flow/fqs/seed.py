@@ -9,6 +9,11 @@ from openroad import Design, Tech
 DENSITY = 0.5
 SITE_WIDTH = 0.054
 WEST_HEIGHT = 40.0
+# The arbiter's bank registers start over most of the west strip's height, so that their entries reach
+# the spine over the partitions on M6 as well as along the strip; held in the 40 um band, they and their
+# logic filled 64% of the strip there and the global route overflowed where the entries turned into the
+# spine (runs/fqs_route.rst, fourth pass).
+ARBITER_HEIGHT = 120.0
 # The merge's FIFOs start in a band of the east strip at the spine's height. Spread over the strip's
 # whole height, its lane selection logic spanned 200 um and missed the dispatch gates by 456 ps; in a
 # band of 90 um its cells reached 94% and the global route overflowed there.
@@ -77,7 +82,8 @@ seeds = {
     "u_advance": (spine, channel),
     "u_reset_sync": (spine, channel),
     "u_config": (west_middle, (west[0] + west[2]) / 2),
-    "u_xbar_arbiter": (west_middle, (west[0] + west[2]) / 2),
+    "u_xbar_arbiter": ((west[0], spine_middle - ARBITER_HEIGHT / 2, west[2], spine_middle + ARBITER_HEIGHT / 2),
+                       (west[0] + west[2]) / 2),
     "u_merge": ((east[0], spine_middle - EAST_HEIGHT / 2, east[2], spine_middle + EAST_HEIGHT / 2),
                 (east[0] + east[2]) / 2),
 }
