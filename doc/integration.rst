@@ -25,17 +25,17 @@ cell sizes at the top level.
 Item                                First revision (``fqs``)    Second revision
                                                                 (``fqs_rev2``)
 ==================================  ==========================  ==========================
-die (x by y)                        536.112 x 223.560 um        519.750 x 223.560 um
-core                                1.080 to 535.032 um in x    1.080 to 518.670 um in x
-reserved east strip                 16.362 um, empty of cells   none
-east pins, x                        535.920 to 536.112 um       519.558 to 519.750 um
+die (x by y)                        536.112 x 223.560 um        519.912 x 223.560 um
+core                                1.080 to 535.032 um in x    1.080 to 518.832 um in x
+reserved east strip                 16.200 um, empty of cells   none
+east pins, x                        535.920 to 536.112 um       519.720 to 519.912 um
 west and south pins                 as listed below             identical
 M7 supply straps (VDD, VSS)         *open*                      *open*
 top cells added, moved or removed   none                        *open* (``make rev2``,
                                                                 ``changes.txt``)
 ==================================  ==========================  ==========================
 
-The outline figures are those of the third pass's floorplan
+The outline figures are those of the fourth pass's floorplan
 (runs/fqs_route.rst), and the second revision's follow from it by the
 ceded width; both are *open* until each revision is routed. The ceded
 width is 3.05% of the first revision's die width. It is the strip that the
@@ -70,7 +70,7 @@ Pins on M6 lie on M6 tracks in y, and pins on M7 on M7 tracks in x. The
 exact place of every pin is in the pin table of each revision
 (``fqs_pins.csv``), written from the routed database. The second revision's
 east pins are the first revision's, in the same order and at the same y,
-moved west by the ceded width (16.362 um on the third pass's floorplan).
+moved west by the ceded width (16.200 um on the fourth pass's floorplan).
 Its west and south pins have the same names, layers and shapes as the first
 revision's. ``scripts/compare_pins.py`` checks both
 statements on the two databases, and ``make rev2`` runs it.

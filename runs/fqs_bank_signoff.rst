@@ -149,6 +149,36 @@ gives a feed buffer only to nets under the detailed route's markers, so a
 marker left by its own route stays. Every other check passes, among them
 parasitics, gatesim and electrical, which failed on the renamed net before.
 
+ECO rounds on its own markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco.tcl now reads its own route's report after the route, gives each net
+that a marker joins to a macro a feed buffer beside that macro, and routes
+the touched nets again, for up to three rounds. It ran on a copy of the
+clean rebuild's routed database (build/fqs_bank_r5, ``make
+BANK_DIR=build/fqs_bank_r5 THREADS=4 bank-final``; the stages before the
+ECO were not redone, since their inputs had not changed)::
+
+    eco: 71 cells added or resized, 67 more cells
+    eco: 1 router violations
+    eco: round 2, 1 nets under the ECO route's markers: net7070
+    eco: 1 pins of net7070 on u_rings.g_near_ram\[0\].u_ram.u_macro get a buffer at 9.638 13.884
+    eco: round 2, 1 router violations
+    eco: round 3, 1 nets under the ECO route's markers: net7070
+    eco: round 3, 1 router violations
+
+The marker stayed where it was in every round: a short on M4 from (10.738,
+10.560) to (10.787, 10.584) um between net7070 and the obstruction of
+u_rings.g_near_ram[0]. net7070 runs from the slew buffer wire7070 at (37.0,
+24.9) um to the write pin wdata_in[22] of g_near_ram[1] at (25.06, 13.87) um
+and, after round 2, to the feed buffer at (9.63, 13.83) um; the short lies
+3.3 um below the pin that the feed buffer took over, so it does not come from
+that pin's access, and the feed buffer does not cure it. Each round took
+about 40 minutes at 4 threads, since the router's first iteration visits
+the whole partition. The partition from make is therefore still one short
+from SIGNOFF PASS; the cause at that obstruction edge is not found. The
+signed-off partition (third run) stays the one that the top uses.
+
 SRAM clock branch
 ~~~~~~~~~~~~~~~~~
 
