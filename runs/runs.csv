@@ -37,3 +37,4 @@ fqs_grt_5p,fqs,5_1_grt_route,-0.3090,-28.186,-0.0009,2082,,,channels 1.728 um; e
 fqs_grt_5r,fqs,5_1_grt_route,,,,964,,,as fqs_grt_5p without the spine-end region adjustments; stopped before its timing was read
 fqs_grt_5q,fqs,5_1_grt_route,-0.3434,-9.837,0.0051,343,,,channels 1.728 um; strips 16.4 and 21.5 um; west notch; arbiter registers over 120 um; merge band 140 um; 10 congestion iterations
 fqs_grt_5q_repaired,fqs,5_1_grt,-0.0108,-0.011,0.0102,,,,fqs_grt_5q after repair on global-route parasitics; west 47.9% spine 35.7% east 30.9%; overflow after repair not reported by the tool
+fqs_grt_5q30,fqs,5_1_grt,-0.1788,-0.190,0.0100,0,,,fqs_grt_5q's tree with 30 congestion iterations: no overflow by detours (wirelength 806402 -> 965996 um); setup after repair -0.1788 ns at SS

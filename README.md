@@ -23,8 +23,8 @@ revision and release 1.0 are open, and signoff/pending lists every open
 item with its figure. The RTL was last changed at commit d6e17af (per-bank
 entry selection in the west strip, for the spine's routing,
 runs/fqs_spine.rst). The figures below come from the runs named beside
-them: "third pass" is the top of runs/fqs_route.rst built from the flow at
-this commit, "second pass" the last routed top. Figures with placement or
+them: "fourth pass" is the top of runs/fqs_route.rst built from the flow at
+commit 3d09eb3, "second pass" the last routed top. Figures with placement or
 global-route parasitics are estimates, and every figure that involves the
 SRAM uses its typical-only timing view. runs/runs.csv lists every decisive
 run.
@@ -35,21 +35,21 @@ run.
 | Dispatches per cycle | 4 | 4.000 | signoff bench, `+test=workload` |
 | Empty-bucket latency | 13 cycles at most | 11 cycles | signoff bench, `+test=latency` |
 | Partition cells | about 25,000 | 22,367 synthesized at `HEAD_DEPTH` = 6 | partition sign-off, second run |
-| Top cells | about 16,000 | 15,739 synthesized; 23,470 after global-route repair, 1,486 of them hold cells | third pass |
+| Top cells | about 16,000 | 15,747 synthesized; 23,887 after global-route repair, 1,634 of them hold cells | fourth pass |
 | Partition setup and hold, routed | met at SS and FF | +0.0117 ns setup (SS), +0.0073 ns hold (FF) | partition sign-off, third run |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | runs/fqs_bank_signoff.rst, third run (after the routed ECO) |
 | Partition IR drop | 1.0% at most | 0.27% | partition sign-off, third run |
-| Top setup slack at SS, placed | met | +0.021 ns | third pass, 4_place.log |
-| Top setup and hold after the tree | met at SS and FF | +0.003 ns setup (SS), +0.007 ns hold (FF) | third pass, 5_1_cts.log |
-| Top global route | no overflow | 1,043 of overflow before repair; -0.002 ns setup (SS), +0.002 ns hold (FF) after repair | third pass, 5_1_grt_route.log and 5_1_grt.log |
-| Top setup and hold, routed | met at SS and FF | -0.152 ns setup (SS), -0.019 ns hold (FF), 12,991 router violations left | second pass, runs/fqs_route.rst |
+| Top setup slack at SS, placed | met | +0.006 ns | fourth pass, 4_place.log |
+| Top setup and hold after the tree | met at SS and FF | +0.003 ns setup (SS), +0.005 ns hold (FF) | fourth pass, 5_1_cts.log |
+| Top global route | no overflow | 343 of overflow before repair; -0.011 ns setup (SS), +0.010 ns hold (FF) after repair; with 30 congestion iterations no overflow but -0.179 ns setup after repair | fourth pass, 5_1_grt_route.log and 5_1_grt.log; build/fqs5q30 |
+| Top setup and hold, routed | met at SS and FF | fourth pass: detailed route 27,342 -> 13,228 violations in its first two iterations, not finished; second pass: -0.152 ns setup (SS), -0.019 ns hold (FF), 12,991 router violations left | runs/fqs_route.rst |
 | Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; routing, DRC, LVS, IR, slack, clocks, electrical fail | second pass, runs/fqs_signoff.rst |
 | Top IR drop | 1.5% at most | 0.61% VDD, 0.60% VSS with the redesigned grid (OpenROAD estimate on the second pass's layout); 16.76% VSS in the last sign-off run, on the old grid | doc/plan.rst, runs/fqs_signoff.rst |
 | Flat timing, both levels | met | func SS -0.245 ns setup, -0.032 ns hold; FF -0.042 ns hold; shift hold -0.024 ns | second pass, runs/fqs_signoff.rst |
-| Clock across levels | partitions within 5% of the period of the top | +8.7 ps at SS (placement parasitics, third pass); +64.9 ps on the second pass's routed top | third pass 5_1_cts.log; runs/fqs_signoff.rst |
+| Clock across levels | partitions within 5% of the period of the top | +3.6 ps at SS (placement parasitics, fourth pass); +64.9 ps on the second pass's routed top | fourth pass 5_1_cts.log; runs/fqs_signoff.rst |
 | Partition utilization | 52% routed | 51.95% of the core | partition sign-off, third run |
-| Top regions | 50% routed (second revision) | west 50.1%, spine 35.0%, east 33.9% after global-route repair (third pass); routed second pass 53.3%, 39.9%, 25.8% | scripts/measure_utilization.py |
-| Outline | about 2.4:1, 120,000 um^2 at most | 536.1 x 223.6 um (2.40:1), 119,853 um^2 | third pass floorplan |
+| Top regions | 50% routed (second revision) | west 47.9%, spine 35.7%, east 30.9% after global-route repair (fourth pass); routed second pass 53.3%, 39.9%, 25.8% | scripts/measure_utilization.py |
+| Outline | about 2.4:1, 120,000 um^2 at most | 536.112 x 223.560 um (2.40:1), 119,853 um^2; column channels 1.728 um, spine 11.88 um | fourth pass floorplan |
 | SLVT share | 25% at most | 0% in the routed partition and in the top | scripts/measure_slvt.py |
 | Line and branch coverage | 90% | 99.5% and 99.5% | signoff coverage (also in CI) |
 | Mutants | signoff bars | partition 93.3% and 90.0%, top 96.7% and 95.0%; the five survivors are proved equivalent by a solver | signoff mutants, runs/mutants.rst, `make formal-mutants` |
@@ -68,15 +68,22 @@ each bank's entry in the west strip, the spine holds cells only in its
 middle rows with bands free for pin access, the merge stands in a wider
 east strip, a buffer chain ahead of each clock gate brings its registers to
 the tree's mean, and the top's chains are stitched again by clock leaf
-after the tree (1,422 hold cells, against 4,978). Its global route meets
-timing after repair but keeps 1,043 of overflow, so no detailed route was
-started (runs/fqs_route.rst, third pass). The second revision is written as
-a scripted ECO (`make rev2`, eco/) and has run only on the second pass's
-routed top.
+after the tree. Its global route kept 1,043 of overflow at the spine's two
+ends. The fourth pass gave those ends room (a notch without rows where the
+entries turn into the spine, the arbiter's registers spread over the west
+strip's height, column channels of 1.728 um so that the strips are wider)
+and cut the overflow to 343 with setup at -10.8 ps after repair. Its
+detailed route halves its violations in the first two iterations, and they
+now lie in the strips rather than the spine (runs/fqs_route_drc.png); it
+had not finished at this commit (runs/fqs_route.rst, fourth pass). The
+second revision is written as a scripted ECO (`make rev2`, eco/) and has
+run only on the second pass's routed top.
+
+![Detailed-route violations after two iterations, fourth pass](runs/fqs_route_drc.png)
 
 ![Routed top level, second pass, with its router violations](runs/fqs_route.png)
 
-![Placed top level, third pass](runs/fqs_place.png)
+![Placed top level, fourth pass](runs/fqs_place.png)
 
 ## Tools
 
@@ -93,9 +100,10 @@ kit comes from the OpenROAD flow's platform folder (`$FLOW_HOME`).
 | `make ci` | the CI checks (the test command) |
 | `make bank-place` | the partition from RTL through placement |
 | `make top-place` | the top from RTL through placement, with the partition's views |
+| `make top-eco` | the top's ECO stage: repair on the routed database's extracted wires, then the route of the nets that it touched |
 | `make bank-final` | the partition from RTL to its routed database, GDS, netlist and SPEF |
 | `make top-views` | the partition's LEF and its SS, TT and FF timing views, one corner a session |
-| `make signoff` | both levels to GDS, `signoff` on each, then the project's own checks (outside CI) |
+| `make signoff` | both levels to GDS and the second revision, `signoff` on `fqs_bank`, `fqs` and `fqs_rev2`, the project's own checks, then the hand-off views (outside CI) |
 | `make own-checks` | the project's own measurements on the newest databases |
 | `make rev2` | the second revision from the routed first revision: the ECO, route, GDS, pin comparison and change count |
 | `make signoff-rev2` | `signoff` on the second revision (signoff/fqs_rev2.toml) |
