@@ -570,3 +570,24 @@ vias (end-of-line keep-out 5,245, shorts 2,982, metal spacing 2,539)::
 runs/fqs_route_drc.png shows them over the global route's GCell usage. The
 spine, which held the second pass's violations, now routes; the strips,
 where the cells stand densest near the spine's height, hold the rest.
+
+The later iterations (violations, and the iteration's time at 8 threads)::
+
+    iteration   0       1       2       3      4      5      6
+    violations  27,342  13,228  12,363  4,393  2,739  2,335  1,872
+    minutes     43      51      18      16     8      7      5
+
+After iteration 6 the spine and the west strip were clean, and every one of
+the 1,872 violations lay in the east strip: 1,816 of them at x = 500 to
+508 um (the strip's first 10 um, beside column 3's partitions) and y = 100
+to 140 um, where the spine's wires turn into the strip among the merge's
+input logic; the nets named are mostly repeater and merge nets, 114 of them
+``out_entry`` nets of the partitions, and 215 markers touch VDD or VSS. The
+west strip's notch had cleared the same turn on the west side.
+
+Holding M3 lower in both strips (region adjustment 0.5 over the west and
+east regions, build/fqs5s, from the same tree) to move their long vertical
+wires to M5 and M7 made the global route worse: 2,045 of overflow (M5 591,
+M6 504, M7 294) and setup -699.6 ps at SS before repair. The strips' vertical
+room is used up on every layer, so the cure is room at the turn rather than
+a layer plan.
