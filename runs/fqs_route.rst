@@ -573,8 +573,8 @@ where the cells stand densest near the spine's height, hold the rest.
 
 The later iterations (violations, and the iteration's time at 8 threads)::
 
-    iteration   0       1       2       3      4      5      6
-    violations  27,342  13,228  12,363  4,393  2,739  2,335  1,872
+    iteration   0       1       2       3      4      5      6      7      8      9      10   11   12
+    violations  27,342  13,228  12,363  4,393  2,739  2,335  1,872  1,688  1,179  1,013  671  382  241
     minutes     43      51      18      16     8      7      5
 
 After iteration 6 the spine and the west strip were clean, and every one of
@@ -591,3 +591,13 @@ wires to M5 and M7 made the global route worse: 2,045 of overflow (M5 591,
 M6 504, M7 294) and setup -699.6 ps at SS before repair. The strips' vertical
 room is used up on every layer, so the cure is room at the turn rather than
 a layer plan.
+
+East notch (build/fqs6). A next floorplan keeps a notch without rows at the
+east strip's turn as well, 6.48 um wide from the strip's west edge, from
+8.1 um below the spine to 24.3 um above it (where the iteration-6 markers
+lay), built from the same synthesis with otherwise the same flow. Placed
++18.9 ps at SS; after the tree -0.9 ps SS, hold +30.0 ps SS and +8.2 ps FF;
+the partitions' registers at 469.0 ps against the top's mean of 470.3 ps.
+Its global route was running when this was written. The notch is not in
+the committed floorplan: build/fqs holds the routed candidate of this
+pass, and its stages must stay as its inputs were.
