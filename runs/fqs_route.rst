@@ -598,6 +598,19 @@ east strip's turn as well, 6.48 um wide from the strip's west edge, from
 lay), built from the same synthesis with otherwise the same flow. Placed
 +18.9 ps at SS; after the tree -0.9 ps SS, hold +30.0 ps SS and +8.2 ps FF;
 the partitions' registers at 469.0 ps against the top's mean of 470.3 ps.
-Its global route was running when this was written. The notch is not in
-the committed floorplan: build/fqs holds the routed candidate of this
-pass, and its stages must stay as its inputs were.
+Its global route (10 congestion iterations, 4 threads)::
+
+    M2              335984        135311           40.27%             2 /  1 / 49
+    M4              364194        153374           42.11%             1 /  0 / 39
+    M6             1399124        355842           25.43%             1 /  0 / 86
+    [INFO GRT-0018] Total wirelength: 808832 um
+    route: global route: ss setup wns -262.2 tns -12204.3, hold wns 31.3 tns 0.0 ps
+    route: global route: ff setup wns 194.2 tns 0.0, hold wns -22.5 tns -52.8 ps
+
+Overflow 187 in all (343 without the east notch) at the same wirelength,
+in small clusters of at most 24 per 10 um bin (east corner, column 1, the
+centre channel), and setup before repair 81 ps better. Its repair was
+running when this was written. The notch is not in the committed
+floorplan: build/fqs holds the routed candidate of this pass, and its
+stages must stay as its inputs were; the east notch is the next pass's
+first change.
