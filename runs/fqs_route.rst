@@ -609,8 +609,13 @@ Its global route (10 congestion iterations, 4 threads)::
 
 Overflow 187 in all (343 without the east notch) at the same wirelength,
 in small clusters of at most 24 per 10 um bin (east corner, column 1, the
-centre channel), and setup before repair 81 ps better. Its repair was
-running when this was written. The notch is not in the committed
+centre channel), and setup before repair 81 ps better. After repair::
+
+    route: repaired: ss setup wns 8.8 tns 0.0, hold wns 20.0 tns 0.0 ps
+    route: repaired: ff setup wns 228.1 tns 0.0, hold wns 10.1 tns 0.0 ps
+
+Setup and hold are met on the global routes. Its detailed route was started
+at 6 threads beside build/fqs's, to compare the early iterations. The notch is not in the committed
 floorplan: build/fqs holds the routed candidate of this pass, and its
 stages must stay as its inputs were; the east notch is the next pass's
 first change.
