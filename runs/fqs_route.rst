@@ -573,9 +573,12 @@ where the cells stand densest near the spine's height, hold the rest.
 
 The later iterations (violations, and the iteration's time at 8 threads)::
 
-    iteration   0       1       2       3      4      5      6      7      8      9      10   11   12
-    violations  27,342  13,228  12,363  4,393  2,739  2,335  1,872  1,688  1,179  1,013  671  382  241
+    iteration   0       1       2       3      4      5      6
+    violations  27,342  13,228  12,363  4,393  2,739  2,335  1,872
     minutes     43      51      18      16     8      7      5
+
+    iteration   7      8      9      10   11   12   13   14   15   16
+    violations  1,688  1,179  1,013  671  382  241  202  138  129  130
 
 After iteration 6 the spine and the west strip were clean, and every one of
 the 1,872 violations lay in the east strip: 1,816 of them at x = 500 to
@@ -583,7 +586,13 @@ the 1,872 violations lay in the east strip: 1,816 of them at x = 500 to
 to 140 um, where the spine's wires turn into the strip among the merge's
 input logic; the nets named are mostly repeater and merge nets, 114 of them
 ``out_entry`` nets of the partitions, and 215 markers touch VDD or VSS. The
-west strip's notch had cleared the same turn on the west side.
+west strip's notch had cleared the same turn on the west side. From
+iteration 7 the count fell by 10% to 43% an iteration, to 241 after
+iteration 12 (about 3 h 15 min in all). Then it stalled: 202, 138, 129 and
+130 after iterations 13 to 16, the last 130 at x = 500 to 510 um and y =
+105 to 135 um, mostly M3 (51 metal spacing, 36 end-of-line keep-out, 21
+shorts; 59 touch VDD or VSS). The route was left running, in case its later
+strategies clear them; the east notch below is the change for that spot.
 
 Holding M3 lower in both strips (region adjustment 0.5 over the west and
 east regions, build/fqs5s, from the same tree) to move their long vertical
