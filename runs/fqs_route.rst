@@ -577,8 +577,8 @@ The later iterations (violations, and the iteration's time at 8 threads)::
     violations  27,342  13,228  12,363  4,393  2,739  2,335  1,872
     minutes     43      51      18      16     8      7      5
 
-    iteration   7      8      9      10   11   12   13   14   15   16
-    violations  1,688  1,179  1,013  671  382  241  202  138  129  130
+    iteration   7      8      9      10   11   12   13   14   15   16   17   18  19  20  21
+    violations  1,688  1,179  1,013  671  382  241  202  138  129  130  132  88  74  73  73
 
 After iteration 6 the spine and the west strip were clean, and every one of
 the 1,872 violations lay in the east strip: 1,816 of them at x = 500 to
@@ -592,7 +592,9 @@ iteration 12 (about 3 h 15 min in all). Then it stalled: 202, 138, 129 and
 130 after iterations 13 to 16, the last 130 at x = 500 to 510 um and y =
 105 to 135 um, mostly M3 (51 metal spacing, 36 end-of-line keep-out, 21
 shorts; 59 touch VDD or VSS). The route was left running, in case its later
-strategies clear them; the east notch below is the change for that spot.
+strategies clear them, and stood at 73 after iteration 21 (about 4 h 30
+min) when the session's records were closed; the east notch below is the
+change for that spot.
 
 Holding M3 lower in both strips (region adjustment 0.5 over the west and
 east regions, build/fqs5s, from the same tree) to move their long vertical
@@ -624,7 +626,9 @@ centre channel), and setup before repair 81 ps better. After repair::
     route: repaired: ff setup wns 228.1 tns 0.0, hold wns 10.1 tns 0.0 ps
 
 Setup and hold are met on the global routes. Its detailed route was started
-at 6 threads beside build/fqs's, to compare the early iterations. The notch is not in the committed
+at 6 threads beside build/fqs's, to compare the early iterations: 30,595
+violations after iteration 0 (27,342 for build/fqs), which says little of
+the tail; it could not finish within the session. The notch is not in the committed
 floorplan: build/fqs holds the routed candidate of this pass, and its
 stages must stay as its inputs were; the east notch is the next pass's
 first change.

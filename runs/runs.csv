@@ -38,7 +38,8 @@ fqs_grt_5r,fqs,5_1_grt_route,,,,964,,,as fqs_grt_5p without the spine-end region
 fqs_grt_5q,fqs,5_1_grt_route,-0.3434,-9.837,0.0051,343,,,channels 1.728 um; strips 16.4 and 21.5 um; west notch; arbiter registers over 120 um; merge band 140 um; 10 congestion iterations
 fqs_grt_5q_repaired,fqs,5_1_grt,-0.0108,-0.011,0.0102,,,,fqs_grt_5q after repair on global-route parasitics; west 47.9% spine 35.7% east 30.9%; overflow after repair not reported by the tool
 fqs_grt_5q30,fqs,5_1_grt,-0.1788,-0.190,0.0100,0,,,fqs_grt_5q's tree with 30 congestion iterations: no overflow by detours (wirelength 806402 -> 965996 um); setup after repair -0.1788 ns at SS
-fqs_route_5q,fqs,5_2_route,,,,343,130,,detailed route of fqs_grt_5q_repaired at 8 threads: 27342 13228 12363 4393 2739 2335 1872 1688 1179 1013 671 382 241 202 138 129 130 after iterations 0 to 16; after iteration 6 all in the east strip's first 10 um at y 100-140 um; stalling at about 130; still running at this record
+fqs_route_5q,fqs,5_2_route,,,,343,73,,detailed route of fqs_grt_5q_repaired at 8 threads: 27342 13228 12363 4393 2739 2335 1872 1688 1179 1013 671 382 241 202 138 129 130 132 88 74 73 73 after iterations 0 to 21; after iteration 6 all in the east strip's first 10 um at y 100-140 um; stalling; still running at this record
 fqs_grt_5s,fqs,5_1_grt_route,-0.6996,-160.757,0.0073,2045,,,fqs_grt_5q's tree with M3 held at 0.5 over both strips; worse; not repaired
 fqs_grt_6,fqs,5_1_grt_route,-0.2622,-12.204,-0.0225,187,,,fourth-pass floorplan plus an east notch at the strip's turn (6.48 um; y 97.7 to 142.0 um); 10 congestion iterations; repair running at this record
 fqs_grt_6_repaired,fqs,5_1_grt,0.0088,0.000,0.0101,,,,fqs_grt_6 after repair on global-route parasitics; setup and hold met at SS and FF
+fqs_route_6,fqs,5_2_route,,,,187,30595,,detailed route of fqs_grt_6_repaired at 6 threads: 30595 after iteration 0; could not finish within the session

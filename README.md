@@ -42,7 +42,7 @@ run.
 | Top setup slack at SS, placed | met | +0.006 ns | fourth pass, 4_place.log |
 | Top setup and hold after the tree | met at SS and FF | +0.003 ns setup (SS), +0.005 ns hold (FF) | fourth pass, 5_1_cts.log |
 | Top global route | no overflow | 343 of overflow before repair; -0.011 ns setup (SS), +0.010 ns hold (FF) after repair; with 30 congestion iterations no overflow but -0.179 ns setup after repair | fourth pass, 5_1_grt_route.log and 5_1_grt.log; build/fqs5q30 |
-| Top setup and hold, routed | met at SS and FF | fourth pass: detailed route 27,342 -> about 130 violations in fifteen iterations, stalling, not finished; second pass: -0.152 ns setup (SS), -0.019 ns hold (FF), 12,991 router violations left | runs/fqs_route.rst |
+| Top setup and hold, routed | met at SS and FF | fourth pass: detailed route 27,342 -> 73 violations in 22 iterations, slowing, not finished; second pass: -0.152 ns setup (SS), -0.019 ns hold (FF), 12,991 router violations left | runs/fqs_route.rst |
 | Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; routing, DRC, LVS, IR, slack, clocks, electrical fail | second pass, runs/fqs_signoff.rst |
 | Top IR drop | 1.5% at most | 0.61% VDD, 0.60% VSS with the redesigned grid (OpenROAD estimate on the second pass's layout); 16.76% VSS in the last sign-off run, on the old grid | doc/plan.rst, runs/fqs_signoff.rst |
 | Flat timing, both levels | met | func SS -0.245 ns setup, -0.032 ns hold; FF -0.042 ns hold; shift hold -0.024 ns | second pass, runs/fqs_signoff.rst |
@@ -74,7 +74,7 @@ entries turn into the spine, the arbiter's registers spread over the west
 strip's height, column channels of 1.728 um so that the strips are wider)
 and cut the overflow to 343 with setup at -10.8 ps after repair. Its
 detailed route brought the violations from 27,342 to about 130 in fifteen
-iterations and then stalled; after the second they lay in the strips rather
+iterations and then slowed (73 after iteration 21); after the second they lay in the strips rather
 than the spine (runs/fqs_route_drc.png), and after the sixth only at the
 east strip's turn from the spine. It had not finished at this commit. A
 floorplan with a notch at that turn meets setup and hold after repair on
