@@ -467,7 +467,13 @@ wide and 8.1 um beyond each partition edge, for the 472 entries of the
 arbiter's bank registers that turn into the spine there; those registers
 start over 120 um of the strip's height. On the third pass they and their
 logic filled 64% of the strip within 20 um of the spine's height, and the
-global route overflowed there. The channels, margins, pin
+global route overflowed there. Where the spine ends, the east strip keeps a
+notch as well, 6.48 um wide, from 8.1 um below the spine to 24.3 um above
+it, where the partitions' outputs turn north into the merge: the fourth
+pass's detailed route left all its violations after the sixth iteration in
+the east strip's first 10 um there, and with the notch the global route's
+overflow fell from 343 to 187 at the same wirelength (runs/fqs_route.rst,
+fourth pass). The channels, margins, pin
 bands and reserved strip have no rows. The registers of the advance
 controller and the reset stages start in the spine rows where they cross
 the centre channel, and are held there through global placement.

@@ -116,6 +116,10 @@ $(TOP_DIR)/5_1_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_DIR)/stamp/cts
 # the global router's overflow iterations and the detailed router's last iteration
 TOP_GRT_ITERATIONS ?= 10
 TOP_ROUTE_ITERATIONS ?= 64
+# The detailed router's result depends on its thread count, so the route and ECO stages run at a count of
+# their own, whatever THREADS the rest of the flow uses.
+TOP_ROUTE_THREADS ?= 12
+TOP_ROUTE_OPENROAD = THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
 
 $(TOP_DIR)/stamp/grt: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 	@$(call top_stamp,grt,$(TOP_GRT_ITERATIONS),flow/fqs/grt.tcl flow/fqs/grt_layers.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
@@ -133,11 +137,11 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt_route.odb $(TOP_DIR)/stamp/grt_repair
 	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/grt_repair.tcl > $(TOP_DIR)/5_1_grt.log 2>&1
 
 $(TOP_DIR)/stamp/route: FORCE
-	@$(call top_stamp,route,$(TOP_ROUTE_ITERATIONS),flow/fqs/route.tcl)
+	@$(call top_stamp,route,$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS),flow/fqs/route.tcl)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/stamp/route
 	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
-	  $(OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_2_route.log 2>&1
+	  $(TOP_ROUTE_OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_2_route.log 2>&1
 
 # the ECO stage: repair on the routed database's extracted wires, then the detailed route of the nets that
 # it touched, with the route stage's own script
@@ -157,7 +161,7 @@ $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef $(
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_DIR)/stamp/route
 	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
-	  $(OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_3_eco.log 2>&1
+	  $(TOP_ROUTE_OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_3_eco.log 2>&1
 
 $(TOP_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 	@$(call top_stamp,finish,,flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))

@@ -48,6 +48,12 @@ SPINE_CELL_ROWS = 20
 # turned into the spine there: 175 of the overflow lay at x = 10 to 20 um, y = 90 to 130 um.
 WEST_NOTCH_WIDTH = 4.32
 WEST_NOTCH_REACH = 8.1
+# The east strip keeps one as well, where the spine's wires turn into it. The fourth pass's detailed route
+# cleared the spine and the west strip, and after six iterations all of its 1,872 violations lay in the
+# east strip's first 10 um, at y = 100 to 140 um, among the merge's input logic (runs/fqs_route.rst).
+EAST_NOTCH_WIDTH = 6.48
+EAST_NOTCH_BELOW = 8.1
+EAST_NOTCH_ABOVE = 24.3
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -257,19 +263,24 @@ spine_box = (first_column - HALO, south_row + partition_height + HALO + pin_band
              north_row - HALO - pin_band)
 east_box = (east_start, EDGE, east_start + east, height - EDGE)
 boxes = {"west": west_box, "spine": spine_box, "east": east_box}
-# rows: the regions less the west strip's notch
+# rows: the regions less the notches of the two strips
 notch_x0 = west_box[2] - WEST_NOTCH_WIDTH
 notch_y0 = south_row + partition_height - WEST_NOTCH_REACH
 notch_y1 = north_row + WEST_NOTCH_REACH
+east_notch_y0 = south_row + partition_height - EAST_NOTCH_BELOW
+east_notch_y1 = north_row + EAST_NOTCH_ABOVE
 row_boxes = [
     ("west", (west_box[0], west_box[1], west_box[2], notch_y0)),
     ("west", (west_box[0], notch_y0, notch_x0, notch_y1)),
     ("west", (west_box[0], notch_y1, west_box[2], west_box[3])),
     ("spine", spine_box),
-    ("east", east_box),
+    ("east", (east_box[0], east_box[1], east_box[2], east_notch_y0)),
+    ("east", (east_box[0] + EAST_NOTCH_WIDTH, east_notch_y0, east_box[2], east_notch_y1)),
+    ("east", (east_box[0], east_notch_y1, east_box[2], east_box[3])),
 ]
 print(f"floorplan: no rows in x = {notch_x0:.3f} to {west_box[2]:.3f} um, y = {notch_y0:.3f} to {notch_y1:.3f} um "
-      f"of the west strip")
+      f"of the west strip, nor in x = {east_box[0]:.3f} to {east_box[0] + EAST_NOTCH_WIDTH:.3f} um, "
+      f"y = {east_notch_y0:.3f} to {east_notch_y1:.3f} um of the east strip")
 
 site = None
 row_pattern = []
