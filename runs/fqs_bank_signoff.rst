@@ -179,6 +179,38 @@ the whole partition. The partition from make is therefore still one short
 from SIGNOFF PASS; the cause at that obstruction edge is not found. The
 signed-off partition (third run) stays the one that the top uses.
 
+Sign-off run on the ECO rounds' database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's marker of the third round names net7070, but the routed
+database holds no net7070 wire near it: after round 2 the net runs from
+wire7070 at (37.0, 24.9) um to g_near_ram[1]'s wdata_in[22] at x = 25.07 um
+and to the feed buffer at (9.66, 13.85) um, and its only shapes near
+x = 10.7 um are M2 and M3 at y = 0.6 to 0.7 um (read from the DEF of
+build/fqs_bank_r5). The M4 obstruction of g_near_ram[0] (orientation R0)
+starts 0.1 um inside the macro's west edge, at x = 10.738 um, where the
+marker begins; the macro's wdata_in pins lie outside it at x = 10.638 to
+10.662 um. ``signoff run`` on that database, with a copy of the partition's
+configuration whose ``[files]`` point to build/fqs_bank_r5 (``-j 3``, 36
+minutes, run beside the top's detailed route), found the routing clean and
+passed every check but the record, which has no row for the copy's name::
+
+    PASS  routing      6 of 6 items passed, 901 s
+    PASS  slack        36 of 36 items passed, 992 s
+    PASS  drc          3 of 3 items passed, 2080 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for fqs_bank_r5_probe: run once with --record, and commit it
+    figures: ... die_area_um2=12400 ... power_mw=54.358 period_ns=1.176 setup_slack_ns=0.007765 hold_slack_ns=0.009895 ...
+    SIGNOFF FAIL fqs_bank_r5_probe (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So the router's last marker is its own and not in the written layout; the
+partition that make builds from an empty folder (synthesis to the ECO
+rounds, with no hand edit) passes every judged check. It is not yet the
+signed-off partition: the top of this pass is placed and routed on the
+third run's views, and the partition folder is switched only when the top
+is rebuilt on the new views, so that both levels' sign-off runs read the
+same partition.
+
 SRAM clock branch
 ~~~~~~~~~~~~~~~~~
 

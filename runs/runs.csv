@@ -43,3 +43,4 @@ fqs_grt_5s,fqs,5_1_grt_route,-0.6996,-160.757,0.0073,2045,,,fqs_grt_5q's tree wi
 fqs_grt_6,fqs,5_1_grt_route,-0.2622,-12.204,-0.0225,187,,,fourth-pass floorplan plus an east notch at the strip's turn (6.48 um; y 97.7 to 142.0 um); 10 congestion iterations; repair running at this record
 fqs_grt_6_repaired,fqs,5_1_grt,0.0088,0.000,0.0101,,,,fqs_grt_6 after repair on global-route parasitics; setup and hold met at SS and FF
 fqs_route_6,fqs,5_2_route,,,,187,30595,,detailed route of fqs_grt_6_repaired at 6 threads: 30595 after iteration 0; could not finish within the session
+fqs_bank_r5_signoff,fqs_bank,signoff,0.0078,,0.0099,,0,12400,signoff run on the make-built partition after the ECO rounds (copy of the configuration pointing to build/fqs_bank_r5); every judged check passes; the record check fails only because the copy's name has no row
