@@ -82,12 +82,14 @@ $(BANK_VIEWS)/fqs_bank_ff.lib: $(TOP_DIR)/stamp/views
 
 top-views: $(BANK_VIEWS)/fqs_bank.lef $(BANK_VIEWS)/fqs_bank_ss.lib $(BANK_VIEWS)/fqs_bank_tt.lib $(BANK_VIEWS)/fqs_bank_ff.lib
 
+# the global placer's target density
+TOP_PLACE_DENSITY ?= 0.60
 $(TOP_DIR)/stamp/global_place: FORCE | $(BANK_LIB)
-	@$(call top_stamp,global_place,,flow/fqs/seed.py flow/fqs/global_place.tcl flow/common/platform.tcl $(TOP_SDC) $(BANK_LIB))
+	@$(call top_stamp,global_place,$(TOP_PLACE_DENSITY),flow/fqs/seed.py flow/fqs/global_place.tcl flow/common/platform.tcl $(TOP_SDC) $(BANK_LIB))
 
 $(TOP_DIR)/4_1_global_place.odb: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/stamp/global_place
 	INPUT=$< OUTPUT=$(TOP_DIR)/4_0_seed.odb $(OPENROAD_TOP_PYTHON) flow/fqs/seed.py > $(TOP_DIR)/4_0_seed.log 2>&1
-	$(TOP_ENV) INPUT=$(TOP_DIR)/4_0_seed.odb OUTPUT=$@ $(OPENROAD) flow/fqs/global_place.tcl > $(TOP_DIR)/4_1_global_place.log 2>&1
+	$(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) INPUT=$(TOP_DIR)/4_0_seed.odb OUTPUT=$@ $(OPENROAD) flow/fqs/global_place.tcl > $(TOP_DIR)/4_1_global_place.log 2>&1
 
 $(TOP_DIR)/4_2_scan.odb: $(TOP_DIR)/4_1_global_place.odb $(TOP_DIR)/stamp/floorplan
 	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD_TOP_PYTHON) flow/fqs/scan.py stitch > $(TOP_DIR)/4_2_scan.log 2>&1

@@ -204,12 +204,42 @@ passed every check but the record, which has no row for the copy's name::
     SIGNOFF FAIL fqs_bank_r5_probe (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 So the router's last marker is its own and not in the written layout; the
-partition that make builds from an empty folder (synthesis to the ECO
-rounds, with no hand edit) passes every judged check. It is not yet the
-signed-off partition: the top of this pass is placed and routed on the
-third run's views, and the partition folder is switched only when the top
-is rebuilt on the new views, so that both levels' sign-off runs read the
-same partition.
+partition that make builds (synthesis to the ECO rounds, with no hand edit)
+passes every judged check.
+
+Fourth run: the make-built partition signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the top was placed again from its floorplan for other reasons
+(runs/fqs_route.rst, fifth pass), the make-built partition became the
+partition: build/fqs_bank_r5 moved to build/fqs_bank (the third run to
+build/fqs_bank_run3), its stamps matched the committed flow, and the top
+reads its views. ``signoff run signoff/fqs_bank.toml --out
+build/signoff/fqs_bank -j 4 --record``::
+
+    PASS  routing      6 of 6 items passed, 470 s
+    PASS  ir           2 of 2 items passed, 1130 s
+    PASS  gatesim      24 of 24 items passed, 1156 s
+    figures: ... die_area_um2=12400 core_area_um2=11923 cell_area_um2=3857.8 wire_length_um=2.221e+05 power_mw=54.358 period_ns=1.176 setup_slack_ns=0.007765 hold_slack_ns=0.009895 ...
+    SIGNOFF PASS fqs_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================================  ================================
+Figure                                  Fourth run (make-built)
+======================================  ================================
+setup slack (worst, func SS)            +0.0078 ns
+hold slack (worst, func FF)             +0.0099 ns
+power (workload, TT)                    54.36 mW
+static IR drop                          0.27% (1.86 mV on VSS), limit 1.0%
+router violations, DRC violations       0 (signoff's routing), 0
+utilization                             51.95%
+port-register skew (SS), clock slew     25.5 ps (bar 58.8 ps), 35.5 ps at TT
+======================================  ================================
+
+It was built by make in two runs: synthesis to the routed database from an
+empty folder (build/fqs_bank_r4), then the ECO stage with its rounds on a
+copy of that folder, whose earlier stages make did not redo since their
+inputs had not changed. One make from an empty folder through the ECO
+rounds has not been run since eco.tcl gained them (signoff/pending).
 
 SRAM clock branch
 ~~~~~~~~~~~~~~~~~

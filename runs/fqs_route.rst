@@ -632,3 +632,63 @@ the tail; it could not finish within the session. The notch is not in the commit
 floorplan: build/fqs holds the routed candidate of this pass, and its
 stages must stay as its inputs were; the east notch is the next pass's
 first change.
+
+Fifth pass
+----------
+
+The east notch was committed to flow/fqs/floorplan.py and build/fqs6's
+stages up to the repaired global route were reused (its inputs matched the
+commit). Its detailed route ran at a pinned 12 threads (``TOP_ROUTE_THREADS``,
+now a stage parameter, since the router's result depends on its thread
+count)::
+
+    iteration   0       1       2       3      4
+    violations  26,943  15,631  15,378  7,886  6,276
+
+After iteration 4 (about 1 h 50 min) the count was 2.3 times the fourth
+pass's at the same iteration, and all of it lay at x = 500 to 520 um,
+y = 80 to 160 um, most at x = 505 to 515 um, just east of the notch (M3
+2,321, M4 1,142, M5 1,062; end-of-line keep-out 2,454, shorts 1,777). The
+cell area at that spot, read from the databases of each stage (x = 503.8 to
+510 um, y = 97 to 142 um, 279 um^2)::
+
+    stage                   cells in the box      in the notch (x 497.3-503.8)
+    global placement        167.6 um^2 (60%)      61.6 um^2, 164 of them merge cells
+    placement (legalized)   224.8 um^2 (81%)      0
+    after the tree          263.7 um^2 (95%)      0
+
+The 164 merge cells in the notch were the merge's seeded registers, one in
+each of the 164 rows beside the notch: seed.py spread each unit's registers
+from the left end of its span in every row, whatever the row's own start,
+and holds them in place through global placement; the merge's span starts
+at x = 502.9 um, 0.9 um inside the notch. The legalizer then moved them to
+the nearest rows, beside the notch, and the tree stage's cells filled that
+spot to 95%. The fourth pass, without the
+notch, had 74% at the same place after the tree, and its route stalled
+there. The notch moved the crowd instead of removing it. The route was
+stopped after iteration 4, as it was not converging towards the fourth
+pass's.
+
+Changes for the next run, each at that cause:
+
+- seed.py now puts a row's seeded cells on that row within the span, and
+  gives each row a share of the cells by its length there (a smooth
+  weighted round robin), so that a row that a notch shortens is not
+  denser. With it, 16.2 um^2 lie in the east notch after global placement
+  (61.2 before);
+- each notch also carries a placement blockage. Before the seed was found,
+  a soft one and then a hard one were tried; neither changed the 61.2 um^2,
+  since the cells there were held, not placed. The hard blockage stays, for
+  the placer's later steps. The global route's closing of the reserved
+  strip now takes only the hard blockage that reaches the core's east
+  edge, as the checks and the second revision already did, so the notches
+  keep their routing layers;
+- the global placer's target density is a stage parameter
+  (``TOP_PLACE_DENSITY``); 0.60 and 0.50 are built side by side and judged
+  by the density at the turn after the tree, the global route and timing;
+- the top now reads the views of the partition that make builds from an
+  empty folder (runs/fqs_bank_signoff.rst, "Sign-off run on the ECO rounds'
+  database"); the third run moved to build/fqs_bank_run3. Timing after the
+  tree with those views on the east-notch floorplan (build/fqs_r5top,
+  3 threads): setup +0.9 ps SS, hold +29.0 ps SS and +5.5 ps FF, against
+  -0.9, +30.0 and +8.2 ps with the third run's views.

@@ -44,3 +44,5 @@ fqs_grt_6,fqs,5_1_grt_route,-0.2622,-12.204,-0.0225,187,,,fourth-pass floorplan 
 fqs_grt_6_repaired,fqs,5_1_grt,0.0088,0.000,0.0101,,,,fqs_grt_6 after repair on global-route parasitics; setup and hold met at SS and FF
 fqs_route_6,fqs,5_2_route,,,,187,30595,,detailed route of fqs_grt_6_repaired at 6 threads: 30595 after iteration 0; could not finish within the session
 fqs_bank_r5_signoff,fqs_bank,signoff,0.0078,,0.0099,,0,12400,signoff run on the make-built partition after the ECO rounds (copy of the configuration pointing to build/fqs_bank_r5); every judged check passes; the record check fails only because the copy's name has no row
+fqs_route_6b,fqs,5_2_route,,,,187,6276,,detailed route of fqs_grt_6_repaired at 12 threads: 26943 15631 15378 7886 6276 after iterations 0 to 4; all at x 500-520 um y 80-160 um beside the east notch (95% cell area there after the tree: global placement filled the notch); stopped as not converging
+fqs_cts_r5top,fqs,5_1_cts,0.0009,0.000,0.0055,,,,east-notch floorplan on the views of the partition built by make (build/fqs_bank_r5); setup SS +0.9 ps; hold SS +29.0 ps FF +5.5 ps; not routed

@@ -7,7 +7,7 @@ read_sdc $::env(TOP_SDC)
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use $::env(DONT_USE_CELLS)
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # the seeded registers move freely from here on
 set released 0

@@ -47,8 +47,13 @@ puts "grt: spine [format {%.3f %.3f %.3f %.3f} {*}$spine_box] held at M6 0.15"
 # no wires in the reserved east strip but the east pins' own layer
 # The second revision cuts the strip off the routed database, so a wire that detoured through it would
 # have to be rerouted there. M6 stays open for the wires from the east strip to the pins at the edge.
+set core_right [[[ord::get_db_block] getCoreArea] xMax]
 foreach blockage [[ord::get_db_block] getBlockages] {
     set box [$blockage getBBox]
+    # only the hard blockage at the core's east edge; the notches' blockages keep their layers
+    if {[$blockage isSoft] || [$box xMax] != $core_right} {
+        continue
+    }
     set reserved [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $micron}}]
     foreach layer {M2 M3 M4 M5 M7} {
         set_global_routing_region_adjustment $reserved -layer $layer -adjustment 1.0

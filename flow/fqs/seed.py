@@ -39,7 +39,12 @@ def box_of(name):
 
 
 def place(insts, box, anchor):
-    """Spread the registers over the rows of box, centred on anchor, at DENSITY."""
+    """Spread the registers over the rows of box, centred on anchor, at DENSITY.
+
+    A row that a notch shortens takes its share by its own length within the span, and its cells stay on
+    it: seeded at the span's full width, the merge's registers in the rows beside the east notch were held
+    in the notch through global placement and then legalized in a pile beside it (runs/fqs_route.rst,
+    fifth pass)."""
     x0, y0, x1, y1 = box
     rows = sorted((row for row in block.getRows()
                    if um(x0) <= row.getBBox().xMin() + 1 and row.getBBox().xMax() <= um(x1) + 1
@@ -50,13 +55,32 @@ def place(insts, box, anchor):
     total = sum(inst.getMaster().getWidth() for inst in insts) / micron
     span = min(total / (len(rows) * DENSITY), x1 - x0)
     left = min(max(anchor - span / 2, x0), x1 - span)
-    per_row = max(1, math.ceil(len(insts) / len(rows)))
-    for index, inst in enumerate(insts):
-        row = rows[index % len(rows)]
-        x = left + (index // len(rows)) * span / per_row
-        inst.setLocation(um(round(x / SITE_WIDTH) * SITE_WIDTH), row.getBBox().yMin())
-        inst.setOrient(row.getOrient())
-        inst.setPlacementStatus("FIRM")
+    # each row's part of the span
+    extents = []
+    for row in rows:
+        start = max(left, row.getBBox().xMin() / micron)
+        end = min(left + span, row.getBBox().xMax() / micron)
+        extents.append((start, end) if end > start else None)
+    usable = [(row, extent) for row, extent in zip(rows, extents) if extent is not None]
+    if not usable:
+        raise SystemExit(f"seed: no row reaches the span {left:.1f} to {left + span:.1f} um")
+    # rows in turn, each as often as its length allows (smooth weighted round robin)
+    lengths = [end - start for _, (start, end) in usable]
+    whole = sum(lengths)
+    credit = [0.0] * len(usable)
+    members = [[] for _ in usable]
+    for inst in insts:
+        for index, length in enumerate(lengths):
+            credit[index] += length
+        chosen = max(range(len(usable)), key=lambda index: credit[index])
+        credit[chosen] -= whole
+        members[chosen].append(inst)
+    for (row, (start, end)), row_insts in zip(usable, members):
+        for index, inst in enumerate(row_insts):
+            x = start + index * (end - start) / len(row_insts)
+            inst.setLocation(um(round(x / SITE_WIDTH) * SITE_WIDTH), row.getBBox().yMin())
+            inst.setOrient(row.getOrient())
+            inst.setPlacementStatus("FIRM")
     return left, left + span
 
 

@@ -36,9 +36,9 @@ run.
 | Empty-bucket latency | 13 cycles at most | 11 cycles | signoff bench, `+test=latency` |
 | Partition cells | about 25,000 | 22,367 synthesized at `HEAD_DEPTH` = 6 | partition sign-off, second run |
 | Top cells | about 16,000 | 15,747 synthesized; 23,887 after global-route repair, 1,634 of them hold cells | fourth pass |
-| Partition setup and hold, routed | met at SS and FF | +0.0117 ns setup (SS), +0.0073 ns hold (FF) | partition sign-off, third run |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | runs/fqs_bank_signoff.rst, third run (after the routed ECO) |
-| Partition IR drop | 1.0% at most | 0.27% | partition sign-off, third run |
+| Partition setup and hold, routed | met at SS and FF | +0.0078 ns setup (SS), +0.0099 ns hold (FF) | partition sign-off, fourth run (built by make) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | runs/fqs_bank_signoff.rst, fourth run (built by make, ECO rounds) |
+| Partition IR drop | 1.0% at most | 0.27% | partition sign-off, fourth run |
 | Top setup slack at SS, placed | met | +0.006 ns | fourth pass, 4_place.log |
 | Top setup and hold after the tree | met at SS and FF | +0.003 ns setup (SS), +0.005 ns hold (FF) | fourth pass, 5_1_cts.log |
 | Top global route | no overflow | 343 of overflow before repair; -0.011 ns setup (SS), +0.010 ns hold (FF) after repair; with 30 congestion iterations no overflow but -0.179 ns setup after repair | fourth pass, 5_1_grt_route.log and 5_1_grt.log; build/fqs5q30 |
@@ -47,7 +47,7 @@ run.
 | Top IR drop | 1.5% at most | 0.61% VDD, 0.60% VSS with the redesigned grid (OpenROAD estimate on the second pass's layout); 16.76% VSS in the last sign-off run, on the old grid | doc/plan.rst, runs/fqs_signoff.rst |
 | Flat timing, both levels | met | func SS -0.245 ns setup, -0.032 ns hold; FF -0.042 ns hold; shift hold -0.024 ns | second pass, runs/fqs_signoff.rst |
 | Clock across levels | partitions within 5% of the period of the top | +3.6 ps at SS (placement parasitics, fourth pass); +64.9 ps on the second pass's routed top | fourth pass 5_1_cts.log; runs/fqs_signoff.rst |
-| Partition utilization | 52% routed | 51.95% of the core | partition sign-off, third run |
+| Partition utilization | 52% routed | 51.95% of the core | partition sign-off, fourth run |
 | Top regions | 50% routed (second revision) | west 47.9%, spine 35.7%, east 30.9% after global-route repair (fourth pass); routed second pass 53.3%, 39.9%, 25.8% | scripts/measure_utilization.py |
 | Outline | about 2.4:1, 120,000 um^2 at most | 536.112 x 223.560 um (2.40:1), 119,853 um^2; column channels 1.728 um, spine 11.88 um | fourth pass floorplan |
 | SLVT share | 25% at most | 0% in the routed partition and in the top | scripts/measure_slvt.py |
