@@ -676,13 +676,16 @@ Changes for the next run, each at that cause:
   weighted round robin), so that a row that a notch shortens is not
   denser. With it, 16.2 um^2 lie in the east notch after global placement
   (61.2 before);
-- each notch also carries a placement blockage. Before the seed was found,
-  a soft one and then a hard one were tried; neither changed the 61.2 um^2,
-  since the cells there were held, not placed. The hard blockage stays, for
-  the placer's later steps. The global route's closing of the reserved
-  strip now takes only the hard blockage that reaches the core's east
-  edge, as the checks and the second revision already did, so the notches
-  keep their routing layers;
+- a placement blockage over each notch was tried before the seed was found:
+  a soft one and then a hard one left the 61.2 um^2 as they were, since the
+  cells there were held, not placed. The hard ones also changed the clock
+  tree: the tree builder reported 2 blockages in use instead of 3, the
+  top's registers came out at 844 ps mean at SS instead of 468 ps, and the
+  legalization after the tree failed on 111 clock cells (both density
+  variants, build/fqs and build/fqs_d50). The blockages were taken out
+  again; the global route's closing of the reserved strip now takes only
+  the hard blockage that reaches the core's east edge, as the checks and
+  the second revision already did;
 - the global placer's target density is a stage parameter
   (``TOP_PLACE_DENSITY``); 0.60 and 0.50 are built side by side and judged
   by the density at the turn after the tree, the global route and timing;

@@ -316,15 +316,6 @@ for name, (x0, y0, x1, y1) in boxes.items():
     print(f"floorplan: region {name} {x1 - x0:.3f} x {y1 - y0:.3f} um, planned routed utilization "
           f"{region_area[name] * (1 + GROWTH[name]) / row_area:.1%}")
 
-# The notches are placement blockages as well as gaps between rows. Global placement does not see a gap
-# between rows inside a region, nor a soft blockage: with either it put about 60 um^2 of the merge's cells
-# into the east notch, and detailed placement moved them to the rows beside it, which reached 95% after the
-# tree (runs/fqs_route.rst, fifth pass); there the detailed route left all its violations. The checks and
-# the second revision take the reserved strip as the one hard blockage that reaches the core's east edge.
-for x0, y0, x1, y1 in [(notch_x0, notch_y0, west_box[2], notch_y1),
-                       (east_box[0], east_notch_y0, east_box[0] + EAST_NOTCH_WIDTH, east_notch_y1)]:
-    odb.dbBlockage_create(block, um(x0), um(y0), um(x1), um(y1))
-
 # the reserved strip stays empty in this revision, since the second one cedes it
 odb.dbBlockage_create(block, um(used - EDGE), um(EDGE), um(width - EDGE), um(height - EDGE))
 print(f"floorplan: reserved strip from x = {used - EDGE:.3f} um to the core edge")
