@@ -686,6 +686,14 @@ Changes for the next run, each at that cause:
   again; the global route's closing of the reserved strip now takes only
   the hard blockage that reaches the core's east edge, as the checks and
   the second revision already did;
+- with the seed fixed (build/fqs, placer density 0.60) the notch stays
+  empty, but the strip's first 6 um beside it still held 206 um^2 (74%)
+  after placement and 245 um^2 (88%) after the tree: 411 of the merge's
+  scan registers (150 um^2, 54% of that spot by themselves, seeded at 50%
+  over a span of 10.4 um in the strip's middle, x = 502.9 to 513.3 um),
+  then the tree's leaf buffers and loads (33 um^2), slew buffers and hold
+  cells. The merge's cells are now seeded at 25% over about the strip's
+  width (x = 497.7 to 518.4 um, build/fqs_s25);
 - the global placer's target density is a stage parameter
   (``TOP_PLACE_DENSITY``); 0.60 and 0.50 are built side by side and judged
   by the density at the turn after the tree, the global route and timing;
@@ -695,3 +703,57 @@ Changes for the next run, each at that cause:
   tree with those views on the east-notch floorplan (build/fqs_r5top,
   3 threads): setup +0.9 ps SS, hold +29.0 ps SS and +5.5 ps FF, against
   -0.9, +30.0 and +8.2 ps with the third run's views.
+
+Global routes of the fifth pass's candidates (10 congestion iterations,
+4 threads, the make-built partition's views)::
+
+    build       seed                          overflow  wirelength   SS setup before / after repair
+    fqs6        fourth pass seed (old views)  187       808,832 um   -262.2 / +8.8 ps
+    fqs         rows kept, merge at 50%       4,137     871,767 um   -450.0 / -21.0 ps
+    fqs_s25     rows kept, merge at 25%       3,044     891,680 um   -310.6 ps before repair
+
+Both new candidates overflow at the same spot, the east turn: in 10 um
+bins (490, 100) 375 to 456, (510, 120) 359 to 371, (500, 120) about 300,
+and the reserved strip's edge (520, 120) about 200; the gcells over the
+NE corner of column 3's south partition (x = 488 to 497 um, y = 98 to
+105 um) are over on every layer from M2 to M7. Over x = 490 to 496 um,
+y = 100 to 105 um, 184 nets have guides in build/fqs_s25 against 114 in
+build/fqs6, 22 of them between merge cells only. The cell area at the
+turn is no higher than in build/fqs6 (x = 503.8 to 519 um, y = 97 to
+142 um: 477 um^2 in build/fqs on its global routes, 495 um^2 in build/fqs6
+after repair), so crowding there does
+not explain it. build/fqs_r5top (the fourth pass's seed with the
+make-built partition's views, from its tree) routes globally with 212 of
+overflow and 815,630 um of wire, like build/fqs6, so the views are not the
+cause; the seed is. Its weighted round robin gave every full-length row a
+cell before any row beside the notch, so the cells that seed.py takes in
+order (a unit's registers and logic, named in sequence) no longer stood in
+columns of consecutive cells: around the notch's height each column held
+cells from another part of the sequence, and their nets ran across the
+turn. seed.py now keeps the fourth pass's order (cell i in row i mod rows,
+column i div rows) and only fits each row's columns into that row's part
+of the span (build/fqs_s25o, the merge at 25%). build/fqs_run3v (the round
+robin seed with the third run's views) was stopped once build/fqs_r5top
+had answered.
+
+build/fqs_s25o (the ordered seed, the merge at 25%, the make-built
+partition's views): placed +24.0 ps; after the tree +6.2 ps SS, hold
++32.4 ps SS and +13.8 ps FF, the partitions' registers at 468.0 ps against
+the top's mean of 462.8 ps at SS. The strip's first 6 um beside the notch
+holds 178 um^2 (64%) after placement and 208 um^2 (75%) after the tree
+(74% and 88% in build/fqs). Its global route::
+
+    M2              337970        136823           40.48%             2 /  1 / 70
+    M4              366733        152706           41.64%             2 /  0 / 53
+    M6             1400879        355428           25.37%             2 /  0 / 189
+    Total          5285237       1279144           24.20%             6 /  6 / 323
+    [INFO GRT-0018] Total wirelength: 818183 um
+    route: global route: ss setup wns -109.5 tns -9862.1, hold wns 37.2 tns 0.0 ps
+    route: global route: ff setup wns 172.9 tns 0.0, hold wns -2.7 tns -2.7 ps
+
+No overflow is left at the east turn; the 323 lie in small clusters at the
+centre channel (40 in the worst 10 um bin), column 1's channel and over
+the south partitions of columns 1 and 2 (at most 18 a bin), where the
+fourth pass's detailed route cleared its violations by iteration 6. Setup
+before repair is 153 ps better than build/fqs6's.
+

@@ -18,6 +18,11 @@ ARBITER_HEIGHT = 120.0
 # whole height, its lane selection logic spanned 200 um and missed the dispatch gates by 456 ps; in a
 # band of 90 um its cells reached 94% and the global route overflowed there.
 EAST_HEIGHT = 140.0
+# and at a lower density than the other units' registers, over about the strip's width: at DENSITY its 411
+# scan registers beside the spine's end took 54% of the strip's first 6 um there, and the logic, buffers
+# and the tree's cells brought that spot to 88% after the tree, where the detailed route stalled
+# (runs/fqs_route.rst, fifth pass).
+EAST_DENSITY = 0.25
 
 tech = Tech()
 design = Design(tech)
@@ -38,13 +43,12 @@ def box_of(name):
     return (box.xMin() / micron, box.yMin() / micron, box.xMax() / micron, box.yMax() / micron)
 
 
-def place(insts, box, anchor):
-    """Spread the registers over the rows of box, centred on anchor, at DENSITY.
+def place(insts, box, anchor, density=DENSITY):
+    """Spread the registers over the rows of box, centred on anchor, at density.
 
-    A row that a notch shortens takes its share by its own length within the span, and its cells stay on
-    it: seeded at the span's full width, the merge's registers in the rows beside the east notch were held
-    in the notch through global placement and then legalized in a pile beside it (runs/fqs_route.rst,
-    fifth pass)."""
+    A row's cells stay on that row: seeded at the span's full width, the merge's registers in the rows
+    beside the east notch were held in the notch through global placement and then legalized in a pile
+    beside it (runs/fqs_route.rst, fifth pass)."""
     x0, y0, x1, y1 = box
     rows = sorted((row for row in block.getRows()
                    if um(x0) <= row.getBBox().xMin() + 1 and row.getBBox().xMax() <= um(x1) + 1
@@ -53,34 +57,21 @@ def place(insts, box, anchor):
     if not rows or not insts:
         raise SystemExit(f"seed: {len(insts)} cells for {len(rows)} rows")
     total = sum(inst.getMaster().getWidth() for inst in insts) / micron
-    span = min(total / (len(rows) * DENSITY), x1 - x0)
+    span = min(total / (len(rows) * density), x1 - x0)
     left = min(max(anchor - span / 2, x0), x1 - span)
-    # each row's part of the span
-    extents = []
-    for row in rows:
+    # Cell i goes to row i mod rows and column i div rows, as the units' cells are in order, so that a
+    # column holds consecutive cells; a row that a notch shortens keeps its columns, closer together.
+    per_row = max(1, math.ceil(len(insts) / len(rows)))
+    for index, inst in enumerate(insts):
+        row = rows[index % len(rows)]
         start = max(left, row.getBBox().xMin() / micron)
         end = min(left + span, row.getBBox().xMax() / micron)
-        extents.append((start, end) if end > start else None)
-    usable = [(row, extent) for row, extent in zip(rows, extents) if extent is not None]
-    if not usable:
-        raise SystemExit(f"seed: no row reaches the span {left:.1f} to {left + span:.1f} um")
-    # rows in turn, each as often as its length allows (smooth weighted round robin)
-    lengths = [end - start for _, (start, end) in usable]
-    whole = sum(lengths)
-    credit = [0.0] * len(usable)
-    members = [[] for _ in usable]
-    for inst in insts:
-        for index, length in enumerate(lengths):
-            credit[index] += length
-        chosen = max(range(len(usable)), key=lambda index: credit[index])
-        credit[chosen] -= whole
-        members[chosen].append(inst)
-    for (row, (start, end)), row_insts in zip(usable, members):
-        for index, inst in enumerate(row_insts):
-            x = start + index * (end - start) / len(row_insts)
-            inst.setLocation(um(round(x / SITE_WIDTH) * SITE_WIDTH), row.getBBox().yMin())
-            inst.setOrient(row.getOrient())
-            inst.setPlacementStatus("FIRM")
+        if end <= start:
+            raise SystemExit(f"seed: row {row.getName()} misses the span {left:.1f} to {left + span:.1f} um")
+        x = start + (index // len(rows)) * (end - start) / per_row
+        inst.setLocation(um(round(x / SITE_WIDTH) * SITE_WIDTH), row.getBBox().yMin())
+        inst.setOrient(row.getOrient())
+        inst.setPlacementStatus("FIRM")
     return left, left + span
 
 
@@ -109,7 +100,7 @@ seeds = {
     "u_xbar_arbiter": ((west[0], spine_middle - ARBITER_HEIGHT / 2, west[2], spine_middle + ARBITER_HEIGHT / 2),
                        (west[0] + west[2]) / 2),
     "u_merge": ((east[0], spine_middle - EAST_HEIGHT / 2, east[2], spine_middle + EAST_HEIGHT / 2),
-                (east[0] + east[2]) / 2),
+                (east[0] + east[2]) / 2, EAST_DENSITY),
 }
 # Each column's registers start over its partitions' input pins. Left free, the merge FIFOs settled
 # along the spine next to the partitions' output pins, and filled it.
@@ -137,12 +128,12 @@ def member_of(inst, pattern):
     return bool(pattern.search(name))
 
 
-for unit, (box, anchor) in seeds.items():
+for unit, (box, anchor, *density) in seeds.items():
     pattern = re.compile(rf"(^|\.){re.escape(unit)}\.")
     # the reset stage's copies for the partitions are left to the placer, which puts each near its
     # partition's pin; only the synchronizer and its first stage start at the channel
     members = [inst for inst in cells if member_of(inst, pattern) and "unit_rst_n" not in inst.getName()]
-    left, right = place(members, box, anchor)
+    left, right = place(members, box, anchor, *density)
     print(f"seed: {len(members)} cells of {unit} from x = {left:.1f} to {right:.1f} um")
 
 design.writeDb(os.environ["OUTPUT"])
