@@ -46,3 +46,8 @@ fqs_route_6,fqs,5_2_route,,,,187,30595,,detailed route of fqs_grt_6_repaired at 
 fqs_bank_r5_signoff,fqs_bank,signoff,0.0078,,0.0099,,0,12400,signoff run on the make-built partition after the ECO rounds (copy of the configuration pointing to build/fqs_bank_r5); every judged check passes; the record check fails only because the copy's name has no row
 fqs_route_6b,fqs,5_2_route,,,,187,6276,,detailed route of fqs_grt_6_repaired at 12 threads: 26943 15631 15378 7886 6276 after iterations 0 to 4; all at x 500-520 um y 80-160 um beside the east notch (95% cell area there after the tree: global placement filled the notch); stopped as not converging
 fqs_cts_r5top,fqs,5_1_cts,0.0009,0.000,0.0055,,,,east-notch floorplan on the views of the partition built by make (build/fqs_bank_r5); setup SS +0.9 ps; hold SS +29.0 ps FF +5.5 ps; not routed
+fqs_grt_p5,fqs,5_1_grt,-0.0210,,0.0083,4137,,,fifth pass build/fqs_v1: round-robin seed rows (merge at 50%) on the make-built partition's views; overflow at the east turn; -0.450 ns before repair
+fqs_grt_s25,fqs,5_1_grt_route,-0.3106,-7.662,0.0109,3044,,,build/fqs_s25 (later removed): round-robin seed with the merge at 25%; overflow at the east turn; not repaired
+fqs_grt_r5top,fqs,5_1_grt_route,,,,212,,,build/fqs_r5top: fourth-pass seed on the make-built partition's views (from its tree); wirelength 815630 um; separates the seed from the views
+fqs_grt_s25o,fqs,5_1_grt_route,-0.1095,-9.862,-0.0027,323,,,fifth pass build/fqs: ordered seed with rows fitted; merge at 25%; no overflow at the east turn; wirelength 818183 um
+fqs_grt_s25o_repaired,fqs,5_1_grt,0.0022,0.000,0.0098,,,,fqs_grt_s25o after repair on global-route parasitics; setup and hold met at SS and FF

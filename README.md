@@ -23,8 +23,10 @@ revision and release 1.0 are open, and signoff/pending lists every open
 item with its figure. The RTL was last changed at commit d6e17af (per-bank
 entry selection in the west strip, for the spine's routing,
 runs/fqs_spine.rst). The figures below come from the runs named beside
-them: "fourth pass" is the top of runs/fqs_route.rst built from the flow at
-commit 3d09eb3, "second pass" the last routed top. Figures with placement or
+them: "fifth pass" is the top of runs/fqs_route.rst built from the flow at
+commit 77b1661 on the make-built partition (build/fqs), "fourth pass" the
+one built from the flow at commit 3d09eb3, "second pass" the last routed
+top. Figures with placement or
 global-route parasitics are estimates, and every figure that involves the
 SRAM uses its typical-only timing view. runs/runs.csv lists every decisive
 run.
@@ -35,21 +37,21 @@ run.
 | Dispatches per cycle | 4 | 4.000 | signoff bench, `+test=workload` |
 | Empty-bucket latency | 13 cycles at most | 11 cycles | signoff bench, `+test=latency` |
 | Partition cells | about 25,000 | 22,367 synthesized at `HEAD_DEPTH` = 6 | partition sign-off, second run |
-| Top cells | about 16,000 | 15,747 synthesized; 23,887 after global-route repair, 1,634 of them hold cells | fourth pass |
+| Top cells | about 16,000 | 15,747 synthesized; 23,825 after global-route repair, 1,452 of them hold cells | fifth pass |
 | Partition setup and hold, routed | met at SS and FF | +0.0078 ns setup (SS), +0.0099 ns hold (FF) | partition sign-off, fourth run (built by make) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | runs/fqs_bank_signoff.rst, fourth run (built by make, ECO rounds) |
 | Partition IR drop | 1.0% at most | 0.27% | partition sign-off, fourth run |
-| Top setup slack at SS, placed | met | +0.006 ns | fourth pass, 4_place.log |
-| Top setup and hold after the tree | met at SS and FF | +0.003 ns setup (SS), +0.005 ns hold (FF) | fourth pass, 5_1_cts.log |
-| Top global route | no overflow | 343 of overflow before repair; -0.011 ns setup (SS), +0.010 ns hold (FF) after repair; with 30 congestion iterations no overflow but -0.179 ns setup after repair | fourth pass, 5_1_grt_route.log and 5_1_grt.log; build/fqs5q30 |
-| Top setup and hold, routed | met at SS and FF | fourth pass: detailed route 27,342 -> 73 violations in 22 iterations, slowing, not finished; second pass: -0.152 ns setup (SS), -0.019 ns hold (FF), 12,991 router violations left | runs/fqs_route.rst |
+| Top setup slack at SS, placed | met | +0.024 ns | fifth pass, 4_place.log |
+| Top setup and hold after the tree | met at SS and FF | +0.006 ns setup (SS), +0.014 ns hold (FF) | fifth pass, 5_1_cts.log |
+| Top global route | no overflow | 323 of overflow before repair (none at the east turn), -0.110 ns setup (SS) before and +0.002 ns after repair, +0.010 ns hold (FF) after repair | fifth pass, 5_1_grt_route.log and 5_1_grt.log |
+| Top setup and hold, routed | met at SS and FF | fifth pass: detailed route started, not finished at this commit; fourth pass: 27,342 -> 73 violations in 22 iterations, not finished; second pass: -0.152 ns setup (SS), -0.019 ns hold (FF), 12,991 router violations left | runs/fqs_route.rst |
 | Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; routing, DRC, LVS, IR, slack, clocks, electrical fail | second pass, runs/fqs_signoff.rst |
 | Top IR drop | 1.5% at most | 0.61% VDD, 0.60% VSS with the redesigned grid (OpenROAD estimate on the second pass's layout); 16.76% VSS in the last sign-off run, on the old grid | doc/plan.rst, runs/fqs_signoff.rst |
 | Flat timing, both levels | met | func SS -0.245 ns setup, -0.032 ns hold; FF -0.042 ns hold; shift hold -0.024 ns | second pass, runs/fqs_signoff.rst |
-| Clock across levels | partitions within 5% of the period of the top | +3.6 ps at SS (placement parasitics, fourth pass); +64.9 ps on the second pass's routed top | fourth pass 5_1_cts.log; runs/fqs_signoff.rst |
+| Clock across levels | partitions within 5% of the period of the top | +5.2 ps at SS (partition registers 468.0 ps, top mean 462.8 ps, placement parasitics, fifth pass); +64.9 ps on the second pass's routed top | fifth pass 5_1_cts.log; runs/fqs_signoff.rst |
 | Partition utilization | 52% routed | 51.95% of the core | partition sign-off, fourth run |
-| Top regions | 50% routed (second revision) | west 47.9%, spine 35.7%, east 30.9% after global-route repair (fourth pass); routed second pass 53.3%, 39.9%, 25.8% | scripts/measure_utilization.py |
-| Outline | about 2.4:1, 120,000 um^2 at most | 536.112 x 223.560 um (2.40:1), 119,853 um^2; column channels 1.728 um, spine 11.88 um | fourth pass floorplan |
+| Top regions | 50% routed (second revision) | west 47.2%, spine 35.4%, east 31.7% after global-route repair (fifth pass); routed second pass 53.3%, 39.9%, 25.8% | scripts/measure_utilization.py |
+| Outline | about 2.4:1, 120,000 um^2 at most | 536.112 x 223.560 um (2.40:1), 119,853 um^2; column channels 1.728 um, spine 11.88 um | fourth and fifth pass floorplan |
 | SLVT share | 25% at most | 0% in the routed partition and in the top | scripts/measure_slvt.py |
 | Line and branch coverage | 90% | 99.5% and 99.5% | signoff coverage (also in CI) |
 | Mutants | signoff bars | partition 93.3% and 90.0%, top 96.7% and 95.0%; the five survivors are proved equivalent by a solver | signoff mutants, runs/mutants.rst, `make formal-mutants` |
@@ -76,9 +78,15 @@ and cut the overflow to 343 with setup at -10.8 ps after repair. Its
 detailed route brought the violations from 27,342 to about 130 in fifteen
 iterations and then slowed (73 after iteration 21); after the second they lay in the strips rather
 than the spine (runs/fqs_route_drc.png), and after the sixth only at the
-east strip's turn from the spine. It had not finished at this commit. A
-floorplan with a notch at that turn meets setup and hold after repair on
-its global routes with 187 of overflow (runs/fqs_route.rst, fourth pass). The
+east strip's turn from the spine; it did not finish. The fifth pass
+(runs/fqs_route.rst) found the cause at that turn: the merge's registers
+were seeded at 50% in a 10 um column beside the spine's end, and with a
+notch there the rows beside it reached 95% after the tree. The seed now
+keeps every row's cells on that row and spreads the merge at 25% over the
+strip; the top reads the partition that make builds. The global route
+keeps 323 of overflow, none at the east turn, and setup and hold are met
+after repair (+2.2 ps SS, +9.8 ps FF hold). Its detailed route was started
+at this commit and had not finished. The
 second revision is written as a scripted ECO (`make rev2`, eco/) and has
 run only on the second pass's routed top.
 
@@ -86,7 +94,7 @@ run only on the second pass's routed top.
 
 ![Routed top level, second pass, with its router violations](runs/fqs_route.png)
 
-![Placed top level, fourth pass](runs/fqs_place.png)
+![Placed top level, fifth pass](runs/fqs_place.png)
 
 ## Tools
 
