@@ -35,7 +35,7 @@ top cells added, moved or removed   none                        *open* (``make r
                                                                 ``changes.txt``)
 ==================================  ==========================  ==========================
 
-The outline figures are those of the fourth pass's floorplan
+The outline figures are those of the fourth and fifth passes' floorplan
 (runs/fqs_route.rst), and the second revision's follow from it by the
 ceded width; both are *open* until each revision is routed. The ceded
 width is 3.05% of the first revision's die width. It is the strip that the
@@ -70,7 +70,7 @@ Pins on M6 lie on M6 tracks in y, and pins on M7 on M7 tracks in x. The
 exact place of every pin is in the pin table of each revision
 (``fqs_pins.csv``), written from the routed database. The second revision's
 east pins are the first revision's, in the same order and at the same y,
-moved west by the ceded width (16.200 um on the fourth pass's floorplan).
+moved west by the ceded width (16.200 um on the fourth and fifth passes' floorplan).
 Its west and south pins have the same names, layers and shapes as the first
 revision's. ``scripts/compare_pins.py`` checks both
 statements on the two databases, and ``make rev2`` runs it.

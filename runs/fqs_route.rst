@@ -757,3 +757,15 @@ the south partitions of columns 1 and 2 (at most 18 a bin), where the
 fourth pass's detailed route cleared its violations by iteration 6. Setup
 before repair is 153 ps better than build/fqs6's.
 
+
+After repair: setup +2.2 ps at SS, hold +23.9 ps at SS and +9.8 ps at FF;
+23,825 cells, 1,452 of them hold cells (1,651 on the fourth pass); regions
+west 47.2%, spine 35.4%, east 31.7% of their rows (placed cells,
+scripts/measure_utilization.py). Scan shift on that database
+(``scripts/scan_shift.py --level top``, 8 min 46 s)::
+
+    scan: chain 15 returned all 40 bits after 2630 shifts
+    scan: PASS 16 chains
+
+Its detailed route was started at 16:53 at the pinned 12 threads
+(``make build/fqs/5_2_route.odb``).
