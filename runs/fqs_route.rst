@@ -769,3 +769,17 @@ scripts/measure_utilization.py). Scan shift on that database
 
 Its detailed route was started at 16:53 at the pinned 12 threads
 (``make build/fqs/5_2_route.odb``).
+Its violations after each iteration, beside the earlier passes' (the
+router's own counts)::
+
+    iteration     0       1       2
+    fifth pass    27,109  12,285  11,333   (12 threads)
+    fourth pass   27,342  13,228  12,363   (8 threads)
+    east notch    26,943  15,631  15,378   (12 threads, the seed held cells in the notch)
+
+After iteration 1 the markers lie along both strips rather than at the
+east turn alone (x = 500 to 520 um: 2,426 at y = 100 to 120 um, 1,571 at
+120 to 140, 1,415 at 80 to 100, 1,332 at 60 to 80; the west strip 1,015 at
+y = 120 to 140 um). The route was still running when these records were
+closed; a stop ends it without a database, so the next session starts it
+again from the repaired global routes.
