@@ -781,5 +781,5 @@ After iteration 1 the markers lie along both strips rather than at the
 east turn alone (x = 500 to 520 um: 2,426 at y = 100 to 120 um, 1,571 at
 120 to 140, 1,415 at 80 to 100, 1,332 at 60 to 80; the west strip 1,015 at
 y = 120 to 140 um). The route was still running when these records were
-closed; a stop ends it without a database, so the next session starts it
+closed; a stop ends it without a database, so the next run starts it
 again from the repaired global routes.
