@@ -772,14 +772,25 @@ Its detailed route was started at 16:53 at the pinned 12 threads
 Its violations after each iteration, beside the earlier passes' (the
 router's own counts)::
 
-    iteration     0       1       2
-    fifth pass    27,109  12,285  11,333   (12 threads)
-    fourth pass   27,342  13,228  12,363   (8 threads)
-    east notch    26,943  15,631  15,378   (12 threads, the seed held cells in the notch)
+    iteration     0       1       2       3      4      5      6
+    fifth pass    27,109  12,285  11,333  3,588  1,795  1,066  842     (12 threads)
+    fourth pass   27,342  13,228  12,363  4,393  2,739  2,335  1,872   (8 threads)
+    east notch    26,943  15,631  15,378  7,886  6,276                 (12 threads, the seed held cells in the notch)
+
+    iteration     7      8      9      10   11   12   13
+    fifth pass    724    586    381    158  116  87   69
+    fourth pass   1,688  1,179  1,013  671  382  241  202
 
 After iteration 1 the markers lie along both strips rather than at the
 east turn alone (x = 500 to 520 um: 2,426 at y = 100 to 120 um, 1,571 at
 120 to 140, 1,415 at 80 to 100, 1,332 at 60 to 80; the west strip 1,015 at
-y = 120 to 140 um). The route was still running when these records were
-closed; a stop ends it without a database, so the next run starts it
-again from the repaired global routes.
+y = 120 to 140 um). After iteration 5, 762 of the 1,066 lay at x = 500 to 520 um, y = 100 to
+120 um, beside the notch at the spine's height; after iteration 13, 48 of
+the 69 lie at x = 505 to 510 um, y = 105 to 120 um (M3 metal spacing and
+shorts). There the strip's first 6 um hold 90 um^2 of cells in 111 um^2
+(81%) on the repaired global routes, 72 um^2 of it 198 of the merge's scan
+registers, which the seed put at 25% over the strip but which moved
+towards the spine's end after their release; that spot is the next
+change's, if the route stalls there. The route was still running when
+these records were closed; a stop ends it without a database, so the next
+run starts it again from the repaired global routes.
