@@ -781,6 +781,10 @@ router's own counts)::
     fifth pass    724    586    381    158  116  87   69
     fourth pass   1,688  1,179  1,013  671  382  241  202
 
+    iteration     14   15   16   17   18   19   20   21  22  23  24
+    fifth pass    56   33   30   30   29   28   28   4   4   4   4
+    fourth pass   138  129  130  132  88   74   73   73  (stopped)
+
 After iteration 1 the markers lie along both strips rather than at the
 east turn alone (x = 500 to 520 um: 2,426 at y = 100 to 120 um, 1,571 at
 120 to 140, 1,415 at 80 to 100, 1,332 at 60 to 80; the west strip 1,015 at
@@ -791,6 +795,17 @@ shorts). There the strip's first 6 um hold 90 um^2 of cells in 111 um^2
 (81%) on the repaired global routes, 72 um^2 of it 198 of the merge's scan
 registers, which the seed put at 25% over the strip but which moved
 towards the spine's end after their release; that spot is the next
-change's, if the route stalls there. The route was still running when
-these records were closed; a stop ends it without a database, so the next
+change's, if the route stalls there. After iteration 21 four remained, each
+an M3 wire against a VDD or VSS shape at x = 505.0 to 507.6 um, y = 108.8
+to 118.5 um (one short with VDD, three metal spacings), unchanged through
+iteration 24, about one minute an iteration (``5_2_route_drc.rpt-24.rpt``)::
+
+    violation type: Short
+            srcs: net:VDD net:net11901
+            bbox = (504.9720, 118.5130) - (504.9750, 118.5470) on Layer M3
+    violation type: Metal Spacing
+            srcs: net:VDD net:clknet_3_3__leaf_u_merge.g_fifo\[3\].g_entry\[0\].entry_clk
+            bbox = (507.5820, 108.7930) - (507.5850, 108.8270) on Layer M3
+
+The route was still running when these records were closed; a stop ends it without a database, so the next
 run starts it again from the repaired global routes.
