@@ -781,8 +781,8 @@ router's own counts)::
     fifth pass    724    586    381    158  116  87   69
     fourth pass   1,688  1,179  1,013  671  382  241  202
 
-    iteration     14   15   16   17   18   19   20   21  22  23  24
-    fifth pass    56   33   30   30   29   28   28   4   4   4   4
+    iteration     14   15   16   17   18   19   20   21  22  23  24  25  26  27  28
+    fifth pass    56   33   30   30   29   28   28   4   4   4   4   4   4   1   0
     fourth pass   138  129  130  132  88   74   73   73  (stopped)
 
 After iteration 1 the markers lie along both strips rather than at the
@@ -807,5 +807,13 @@ iteration 24, about one minute an iteration (``5_2_route_drc.rpt-24.rpt``)::
             srcs: net:VDD net:clknet_3_3__leaf_u_merge.g_fifo\[3\].g_entry\[0\].entry_clk
             bbox = (507.5820, 108.7930) - (507.5850, 108.8270) on Layer M3
 
-The route was still running when these records were closed; a stop ends it without a database, so the next
+The four cleared in iterations 27 and 28, and the route ended with no
+violation after 3 h 03 min at 12 threads (19:36 h of CPU, 17.0 GB peak)::
+
+    route: 0 router violations in build/fqs/5_2_route_drc.rpt
+
+This is the first detailed route of the top without router violations. The
+ECO stage (extraction, repair on the routed parasitics, incremental route),
+the finish, the GDS and the top's sign-off run have not been run on it yet.
+The route had been running when earlier records were closed; a stop ends it without a database, so the next
 run starts it again from the repaired global routes.

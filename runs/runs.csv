@@ -52,4 +52,4 @@ fqs_grt_r5top,fqs,5_1_grt_route,,,,212,,,build/fqs_r5top: fourth-pass seed on th
 fqs_grt_s25o,fqs,5_1_grt_route,-0.1095,-9.862,-0.0027,323,,,fifth pass build/fqs: ordered seed with rows fitted; merge at 25%; no overflow at the east turn; wirelength 818183 um
 fqs_grt_s25o_repaired,fqs,5_1_grt,0.0022,0.000,0.0098,,,,fqs_grt_s25o after repair on global-route parasitics; setup and hold met at SS and FF
 fqs_scan_p5,fqs,5_1_grt,,,,,,,scripts/scan_shift.py --level top on the fifth pass after repair: PASS 16 chains (2629 to 2631 flops each)
-fqs_route_p5,fqs,5_2_route,,,,323,4,,detailed route of fqs_grt_s25o_repaired at 12 threads: 27109 12285 11333 3588 1795 1066 842 724 586 381 158 116 87 69 56 33 30 30 29 28 28 4 4 4 4 after iterations 0 to 24; the last four are M3 against VDD or VSS beside the east notch; still running at this record
+fqs_route_p5,fqs,5_2_route,,,,323,0,,detailed route of fqs_grt_s25o_repaired at 12 threads: 27109 12285 11333 3588 1795 1066 842 724 586 381 158 116 87 69 56 33 30 30 29 28 28 4 4 4 4 4 4 1 0 after iterations 0 to 28; 0 router violations; 3 h 03 min; ECO and sign-off not yet run

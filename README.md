@@ -44,7 +44,7 @@ run.
 | Top setup slack at SS, placed | met | +0.024 ns | fifth pass, 4_place.log |
 | Top setup and hold after the tree | met at SS and FF | +0.006 ns setup (SS), +0.014 ns hold (FF) | fifth pass, 5_1_cts.log |
 | Top global route | no overflow | 323 of overflow before repair (none at the east turn), -0.110 ns setup (SS) before and +0.002 ns after repair, +0.010 ns hold (FF) after repair | fifth pass, 5_1_grt_route.log and 5_1_grt.log |
-| Top setup and hold, routed | met at SS and FF | fifth pass: detailed route at 4 violations after iteration 24, not finished at this commit; fourth pass: 27,342 -> 73 violations in 22 iterations, not finished; second pass: -0.152 ns setup (SS), -0.019 ns hold (FF), 12,991 router violations left | runs/fqs_route.rst |
+| Top setup and hold, routed | met at SS and FF | fifth pass: detailed route ended with 0 router violations after 28 iterations, ECO and sign-off not yet run; fourth pass: 27,342 -> 73 violations in 22 iterations, not finished; second pass: -0.152 ns setup (SS), -0.019 ns hold (FF), 12,991 router violations left | runs/fqs_route.rst |
 | Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; routing, DRC, LVS, IR, slack, clocks, electrical fail | second pass, runs/fqs_signoff.rst |
 | Top IR drop | 1.5% at most | 0.61% VDD, 0.60% VSS with the redesigned grid (OpenROAD estimate on the second pass's layout); 16.76% VSS in the last sign-off run, on the old grid | doc/plan.rst, runs/fqs_signoff.rst |
 | Flat timing, both levels | met | func SS -0.245 ns setup, -0.032 ns hold; FF -0.042 ns hold; shift hold -0.024 ns | second pass, runs/fqs_signoff.rst |
@@ -85,10 +85,10 @@ notch there the rows beside it reached 95% after the tree. The seed now
 keeps every row's cells on that row and spreads the merge at 25% over the
 strip; the top reads the partition that make builds. The global route
 keeps 323 of overflow, none at the east turn, and setup and hold are met
-after repair (+2.2 ps SS, +9.8 ps FF hold). Its detailed route was running at
-this commit, at 4 violations after iteration 24 (M3 against the supply
-shapes beside the east notch; the fourth pass stalled at 73), and had not
-finished. The
+after repair (+2.2 ps SS, +9.8 ps FF hold). Its detailed route ended with no
+router violation after 28 iterations (3 h 03 min at 12 threads; the fourth
+pass stalled at 73). The ECO stage, the finish and the top's sign-off run
+have not yet run on it. The
 second revision is written as a scripted ECO (`make rev2`, eco/) and has
 run only on the second pass's routed top.
 
