@@ -92,6 +92,8 @@ have not yet run on it. The
 second revision is written as a scripted ECO (`make rev2`, eco/) and has
 run only on the second pass's routed top.
 
+![Routed top level, fifth pass, detailed route without router violations, before the ECO stage (flow/fqs/picture.py on a DEF written from build/fqs/5_2_route.odb)](runs/fqs_route_p5.png)
+
 ![Detailed-route violations after two iterations, fourth pass](runs/fqs_route_drc.png)
 
 ![Routed top level, second pass, with its router violations](runs/fqs_route.png)
