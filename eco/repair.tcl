@@ -134,10 +134,12 @@ foreach net $touched_nets {
     }
 }
 
-# global routes of the nets without wires
-# On a routed database the global router takes only the nets without wires, counts the wires of all
-# others as used, and keeps their guides.
-global_route -allow_congestion -congestion_report_file [file dirname $::env(OUTPUT)]/eco_congestion.rpt
+# global routes of every net; the detailed route then routes the nets without wires along theirs
+# The overflow iterations are limited to five: at the default of 50 this route had not ended after 50
+# minutes on the fifth pass's routed top, and an incremental route of the changed nets alone
+# (-start_incremental, -end_incremental) had not ended after 30 minutes at five.
+global_route -allow_congestion -congestion_iterations 5 \
+    -congestion_report_file [file dirname $::env(OUTPUT)]/eco_congestion.rpt
 set unrouted {}
 set unguided {}
 foreach net [$block getNets] {

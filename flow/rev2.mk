@@ -36,12 +36,12 @@ $(REV2_DIR)/5_2_repair.odb: $(REV2_DIR)/5_1_cede.odb $(REV2_BASE_SPEF) $(REV2_DI
 	  $(OPENROAD) eco/repair.tcl > $(REV2_DIR)/5_2_repair.log 2>&1
 
 $(REV2_DIR)/stamp/route: FORCE
-	@$(call rev2_stamp,route,$(REV2_ROUTE_ITERATIONS),flow/fqs/route.tcl)
+	@$(call rev2_stamp,route,$(REV2_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS),flow/fqs/route.tcl)
 
-# detailed route of the nets without wires, with the flow's own script
+# detailed route of the nets without wires, with the flow's own script at the top route's pinned thread count
 $(REV2_DIR)/5_3_route.odb: $(REV2_DIR)/5_2_repair.odb $(REV2_DIR)/stamp/route
 	ROUTE_ITERATIONS=$(REV2_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
-	  $(OPENROAD) flow/fqs/route.tcl > $(REV2_DIR)/5_3_route.log 2>&1
+	  $(TOP_ROUTE_OPENROAD) flow/fqs/route.tcl > $(REV2_DIR)/5_3_route.log 2>&1
 
 $(REV2_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 	@$(call rev2_stamp,finish,,flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))

@@ -239,7 +239,9 @@ three minutes::
 Setup is 98 ps worse than on the repaired global routes, as the router's
 detours and unresolved shorts in the spine lengthen the wires there. The
 partition cell in the GDS is the signed-off partition (third pass).
-runs/fqs_route.png draws the routed top's cells (the script draws no wires).
+runs/fqs_route.png drew the routed top's cells then (the script drew no
+wires); it now shows the fifth pass after its ECO stage, and the second
+pass's picture is in the history of that file.
 
 What the next pass needs
 ------------------------
@@ -817,3 +819,60 @@ ECO stage (extraction, repair on the routed parasitics, incremental route),
 the finish, the GDS and the top's sign-off run have not been run on it yet.
 The route had been running when earlier records were closed; a stop ends it without a database, so the next
 run starts it again from the repaired global routes.
+
+ECO stage on the fifth pass
+---------------------------
+
+``make top-eco`` on build/fqs/5_2_route.odb: extraction
+(``5_2_route.spef``, 24,708 nets), then eco/repair.tcl on those
+parasitics, then the detailed route with the route stage's script at the
+pinned 12 threads. The repair's own lines (``5_3_repair.log``)::
+
+    eco: routed, ss setup wns -79.5 tns -5250.6, hold wns 1.2 tns 0.0 ps
+    eco: routed, ff setup wns 200.1 tns 0.0, hold wns -3.4 tns -8.5 ps
+    eco: repaired, new nets without wires, ss setup wns 5.6 tns 0.0, hold wns 25.0 tns 0.0 ps
+    eco: repaired, new nets without wires, ff setup wns 201.6 tns 0.0, hold wns 8.1 tns 0.0 ps
+    eco: 1185 cells added or resized, 960 more cells
+    eco: 2139 nets to route, 2139 of them touched by the repair or cut at the edge
+
+The routed top missed setup at SS by 79.5 ps on its own extracted wires,
+where the repair on global-route parasitics had left +2.2 ps: the global
+route's estimate was 82 ps short on the worst path. The repair (buffers
+and sizes only, at most 5% more cells) brought it to +5.6 ps, timed with
+the new nets unwired; legalization then moved its cells by 0.2 um on
+average and by up to 106.4 um (new buffers that repair had put over a
+partition, which has no rows), so the figure after the route is the one
+that counts.
+
+The global route of the repaired database took three tries:
+
+- a whole global route at the default 50 overflow iterations: stopped
+  after 50 minutes in the maze router (a debugger's stack showed
+  ``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::globalRoute``);
+- an incremental route of the changed nets alone (``global_route
+  -start_incremental`` before the edits, ``-end_incremental`` after, at
+  50 and then 5 iterations): stopped after 30 and 14 minutes in
+  ``GlobalRouter::updateDirtyRoutes``, still in the maze router;
+- a whole global route at 5 overflow iterations: one minute, ending with
+  congestion (GRT-0115; 589 GCells in ``eco_congestion.rpt``). This is
+  what eco/repair.tcl now does; the second revision uses the same script.
+
+The detailed route (``5_3_eco.log``, 12 threads) routed the whole netlist
+again: its iteration 0 ended at 27,659 violations (27,109 on the first
+route), so the routed nets' wires were not kept as they stood. It then
+converged much faster than the first route, along guides from the
+repaired placement, and ended with no violation after 15 iterations,
+1 h 57 min (13:03 h of CPU, 14.1 GB peak)::
+
+    iteration     0       1      2      3    4    5    6    7    8   9   10  11  12  13  14
+    ECO route     27,659  2,212  1,418  353  232  195  134  129  99  99  58  40  4   4   0
+    first route   27,109  12,285 11,333 3,588 1,795 1,066 842 724 586 381 158 116 87 69 56
+
+    route: 0 router violations in build/fqs/5_3_eco_drc.rpt
+    Total wire length = 686609 um.
+    Total number of vias = 454374.
+
+What was left from iteration 8 on lay at the east turn again (87 of the 99
+after iteration 9 at x = 500 to 510 um, y = 110 to 120 um; M3 end-of-line
+keep-outs and shorts), the place where the first route's last violations
+were.

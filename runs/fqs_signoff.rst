@@ -1,3 +1,119 @@
+Top sign-off, second run: the fifth pass after the ECO stage
+============================================================
+
+``signoff run signoff/fqs.toml --out build/signoff/fqs -j 11 --record``
+on build/fqs/6_final.odb and its GDS: the fifth pass of runs/fqs_route.rst
+after ``make top-eco top-final`` (repair on the routed parasitics, a
+detailed route that ended with no router violation, fill, GDS with the
+signed-off partition), against the partition's views written from the
+partition that make built (runs/fqs_bank_signoff.rst, fourth run). Started
+at 00:59 on 27 December; the tool's verdict lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  placement    4 of 4 items passed, 58 s
+    PASS  grid         7 of 7 items passed, 71 s
+    PASS  structure    7 of 7 items passed, 78 s
+    PASS  crossings    3 of 3 items passed, 86 s
+    PASS  design       14 of 14 items passed, 93 s
+    PASS  bench        15 of 15 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 115 s
+    PASS  macros       7 of 7 items passed, 117 s
+    PASS  coverage     3 of 3 items passed, 128 s
+    OPEN  electrical   11 of 13 items passed, 256 s
+    PASS  parasitics   3 of 3 items passed, 258 s
+    PASS  corners      11 of 11 items passed, 259 s
+    OPEN  slack        29 of 30 items passed, 264 s
+    PASS  rtl          6 of 6 items passed, 310 s
+    FAIL  routing      6 of 7 items passed, 558 s
+    PASS  gatesim      24 of 24 items passed, 568 s
+    PASS  power        3 of 3 items passed, 716 s
+    PASS  exceptions   3 of 3 items passed, 838 s
+    OPEN  clocks       6 of 10 items passed, 838 s
+    PASS  constrained  19 of 19 items passed, 838 s
+    PASS  sdc          20 of 20 items passed, 845 s
+    FAIL  ir           2 of 3 items passed, 854 s
+    PASS  mutants      2 of 2 items passed, 899 s
+    FAIL  lvs          7 of 8 items passed, 913 s
+    OPEN  drc          3 of 4 items passed, 2545 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF FAIL fqs (not signed off): 22 passed; failed: routing, ir, lvs; open: drc, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing, IR and LVS now pass on the layout: each failed only its
+``pending/*`` item ("nothing fails under the pending row ...: remove the
+row"), and those rows (fqs:routing, fqs:ir, fqs:lvs) are removed from
+signoff/pending after this run. Static drop is 0.60% on VDD (4.21 mV
+worst) and 0.60% on VSS (4.23 mV), against 1.5%, with the grid of
+doc/plan.rst; LVS traces the GDS without a short or open (no device
+extraction: the kit has no LVS deck).
+
+The misses, the tool's lines (shortened where the pending row's text is
+repeated)::
+
+    fail rule/M4.S.2: 12 of 'Min. horizontal spacing between M4 : 40nm' at (471.79, 3.39) in fqs, (471.83, 3.39) in fqs, (471.79, 5.69) in fqs and 9 more; stock blocks have none
+    fail slew/func/SS: 7 pins over; worst u_merge.g_fifo[5].g_entry[0].stored_q[24]/D 0.3544 ns (at most 0.32)
+    fail setup/func/SS: -0.082681 ns (at least 0), u_merge.nonempty[6]/QN to _23888_/D; 122 of 11611 endpoints miss, by 2.643 ns in all
+    fail port_skew/func/SS/clk: 0.068462 ns (at most 0.0588), g_dispatch[0].u_dispatch.live/CLK at 0.4488, mean 0.5173; 1 of 1928 port registers over
+    fail slew/func/TT: 245.55 ps (at most 60), u_merge.g_fifo[6].read_q[0]/CLK; 11 of 5356 pins over
+    fail port_skew/func/TT/clk: 0.063051 ns (at most 0.0588), g_dispatch[0].u_dispatch.live/CLK at 0.3278, mean 0.3909; 1 of 1928 port registers over
+
+DRC (249 of the die's 1,242 windows) fails one rule item where the first
+run failed 14: M4.S.2, 12 markers in two pairs 38 nm apart at x = 111.50
+and 471.79 um, y = 3.38, 5.69 and 7.99 um (``drc/violations.txt``). Both
+lie inside a south-row partition (u_bank1 starts at x = 18.144 um and
+u_bank7 at 378.432 um), at the same place in each: x = 93.36 um,
+y = 2.30, 4.61 and 6.91 um of the partition, beside its SRAM column. The
+top has no M4 shape there, so this is the partition's own layout; its
+sign-off run passed DRC on the windows that it drew. The cause was not
+read in this session.
+
+Hold is met at FF in both modes (the second pass missed it by 18.7 ps). All
+that is left sits at the east strip: the worst setup path starts at the
+merge (``u_merge.nonempty[6]``), whose clock leaf ``clkbuf_leaf_28_clk_regs``
+takes 161 ps (the launch clock arrives at 583 ps against 480 ps at the
+capturing dispatch register), and crosses the strip through three buffers
+on long wires (``place11573``, ``wire16491``, ``place11572``: 289 ps); the
+slew misses are the data pins of one merge FIFO entry and the clock pins of
+another FIFO's read registers, on the leaf where the router's last
+violations had been. The flow's own timing at finish read the same figure
+(``finish: ss setup wns -82.7``).
+
+The repair of the ECO stage had brought setup to +5.6 ps on the routed
+parasitics, timed with the new nets unwired; its detailed route then
+routed every net again (runs/fqs_route.rst, "ECO stage on the fifth
+pass"), so the repair was judged on wires that no longer exist. The next
+round needs a detailed route that keeps the untouched nets' wires, or a
+repair on global-route parasitics with the margin that the route takes
+away (82 ps at the worst path on this pass).
+
+The project's own checks on this layout
+---------------------------------------
+
+``make own-checks`` after this run (build/fqs/6_final.odb,
+build/fqs_bank/6_final.odb, and the sign-off runs' netlists and
+parasitics), its lines::
+
+    utilization: partition core                       51.9% (3947 + 2247 of 11923 um2)                         limit 52%                pass
+    utilization: region west                          47.6% (11344 cells, 1741 of 3658 um2)                    limit 50%                pass
+    utilization: region spine                         37.1% (7767 cells, 961 of 2591 um2)                      limit 50%                pass
+    utilization: region east                          32.1% (9204 cells, 1527 of 4758 um2)                     limit 50%                pass
+    utilization: spine height                         11.880 um                                                limit 12.0 um            pass
+    slvt: SLVT share 0.0% (0 of 24786)   limit 25%   pass
+    clock: insertion top func SS          445.6 to 560.9 ps, mean 517.3 ps over 5356 pins
+    clock: insertion partitions func SS   546.3 to 600.1 ps, mean 575.1 ps over 36792 pins
+    clock: skew both levels func SS       154.5 ps
+    clock: partition offset func SS       +57.8 ps (partition mean minus top mean)                   limit 58.8 ps (5% of the period)         pass
+@@OWN@@
+
+
 Top sign-off, first run
 =======================
 

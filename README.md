@@ -17,14 +17,18 @@ findings with the tests that cover them in `doc/design_review.rst`.
 
 ## Targets and results
 
-The design is not signed off. The partition is signed off (SIGNOFF PASS);
-the top has not yet routed clean, so its sign-off run, the second
-revision and release 1.0 are open, and signoff/pending lists every open
-item with its figure. The RTL was last changed at commit d6e17af (per-bank
+The design is not signed off. The partition is signed off (SIGNOFF PASS).
+The top is routed without router violations and its sign-off run passes
+routing, LVS, IR and 22 checks in all, but misses setup at SS by 82.7 ps,
+clock slew and port skew, slew on 7 pins and one DRC rule item
+(runs/fqs_signoff.rst, second run); the second revision and release 1.0
+are open, and signoff/pending lists every open item with its figure. The RTL was last changed at commit d6e17af (per-bank
 entry selection in the west strip, for the spine's routing,
 runs/fqs_spine.rst). The figures below come from the runs named beside
 them: "fifth pass" is the top of runs/fqs_route.rst built from the flow at
-commit 77b1661 on the make-built partition (build/fqs), "fourth pass" the
+commit 77b1661 on the make-built partition (build/fqs), and "fifth pass,
+ECO" the same after the ECO stage of this commit's eco/repair.tcl and the
+finish (build/fqs/6_final.odb), "fourth pass" the
 one built from the flow at commit 3d09eb3, "second pass" the last routed
 top. Figures with placement or
 global-route parasitics are estimates, and every figure that involves the
@@ -37,20 +41,22 @@ run.
 | Dispatches per cycle | 4 | 4.000 | signoff bench, `+test=workload` |
 | Empty-bucket latency | 13 cycles at most | 11 cycles | signoff bench, `+test=latency` |
 | Partition cells | about 25,000 | 22,367 synthesized at `HEAD_DEPTH` = 6 | partition sign-off, second run |
-| Top cells | about 16,000 | 15,747 synthesized; 23,825 after global-route repair, 1,452 of them hold cells | fifth pass |
+| Top cells | about 16,000 | 15,747 synthesized; 23,825 after global-route repair, 1,452 of them hold cells; 24,786 routed after the ECO stage | fifth pass |
 | Partition setup and hold, routed | met at SS and FF | +0.0078 ns setup (SS), +0.0099 ns hold (FF) | partition sign-off, fourth run (built by make) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | runs/fqs_bank_signoff.rst, fourth run (built by make, ECO rounds) |
 | Partition IR drop | 1.0% at most | 0.27% | partition sign-off, fourth run |
 | Top setup slack at SS, placed | met | +0.024 ns | fifth pass, 4_place.log |
 | Top setup and hold after the tree | met at SS and FF | +0.006 ns setup (SS), +0.014 ns hold (FF) | fifth pass, 5_1_cts.log |
 | Top global route | no overflow | 323 of overflow before repair (none at the east turn), -0.110 ns setup (SS) before and +0.002 ns after repair, +0.010 ns hold (FF) after repair | fifth pass, 5_1_grt_route.log and 5_1_grt.log |
-| Top setup and hold, routed | met at SS and FF | fifth pass: detailed route ended with 0 router violations after 28 iterations, ECO and sign-off not yet run; fourth pass: 27,342 -> 73 violations in 22 iterations, not finished; second pass: -0.152 ns setup (SS), -0.019 ns hold (FF), 12,991 router violations left | runs/fqs_route.rst |
-| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; routing, DRC, LVS, IR, slack, clocks, electrical fail | second pass, runs/fqs_signoff.rst |
-| Top IR drop | 1.5% at most | 0.61% VDD, 0.60% VSS with the redesigned grid (OpenROAD estimate on the second pass's layout); 16.76% VSS in the last sign-off run, on the old grid | doc/plan.rst, runs/fqs_signoff.rst |
+| Top routed | no router violation | 0 after the ECO stage's detailed route (15 iterations, 1 h 57 min at 12 threads); 0 after the first detailed route (28 iterations, 3 h 03 min) | fifth pass, runs/fqs_route.rst |
+| Top setup and hold, routed | met at SS and FF | -0.083 ns setup (SS, 122 of 11,611 endpoints, at the east strip), +0.008 ns hold (FF) | fifth pass, ECO; sign-off second run |
+| Top sign-off | SIGNOFF PASS | FAIL: 22 checks pass, among them routing, LVS and IR (which fail only their stale pending rows, since removed); slack, clocks, electrical and DRC (one rule item, M4.S.2 inside two partitions) open | fifth pass, ECO; runs/fqs_signoff.rst, second run |
+| Top IR drop | 1.5% at most | 0.60% VDD, 0.60% VSS | fifth pass, ECO; sign-off second run |
+| Top clocks | port skew 58.8 ps, clock slew 60 ps at TT | port skew 68.5 ps (1 of 1,928 port registers), clock slew 245.6 ps on 11 of 5,356 pins at the east strip | fifth pass, ECO; sign-off second run |
 | Flat timing, both levels | met | func SS -0.245 ns setup, -0.032 ns hold; FF -0.042 ns hold; shift hold -0.024 ns | second pass, runs/fqs_signoff.rst |
-| Clock across levels | partitions within 5% of the period of the top | +5.2 ps at SS (partition registers 468.0 ps, top mean 462.8 ps, placement parasitics, fifth pass); +64.9 ps on the second pass's routed top | fifth pass 5_1_cts.log; runs/fqs_signoff.rst |
+| Clock across levels | partitions within 5% of the period of the top | +57.8 ps at SS against 58.8 ps (partitions 575.1 ps, top 517.3 ps mean) | fifth pass, ECO; make own-checks |
 | Partition utilization | 52% routed | 51.95% of the core | partition sign-off, fourth run |
-| Top regions | 50% routed (second revision) | west 47.2%, spine 35.4%, east 31.7% after global-route repair (fifth pass); routed second pass 53.3%, 39.9%, 25.8% | scripts/measure_utilization.py |
+| Top regions | 50% routed (second revision) | routed first revision: west 47.6%, spine 37.1%, east 32.1%; second revision not built on this pass | fifth pass, ECO; scripts/measure_utilization.py |
 | Outline | about 2.4:1, 120,000 um^2 at most | 536.112 x 223.560 um (2.40:1), 119,853 um^2; column channels 1.728 um, spine 11.88 um | fourth and fifth pass floorplan |
 | SLVT share | 25% at most | 0% in the routed partition and in the top | scripts/measure_slvt.py |
 | Line and branch coverage | 90% | 99.5% and 99.5% | signoff coverage (also in CI) |
@@ -87,16 +93,19 @@ strip; the top reads the partition that make builds. The global route
 keeps 323 of overflow, none at the east turn, and setup and hold are met
 after repair (+2.2 ps SS, +9.8 ps FF hold). Its detailed route ended with no
 router violation after 28 iterations (3 h 03 min at 12 threads; the fourth
-pass stalled at 73). The ECO stage, the finish and the top's sign-off run
-have not yet run on it. The
+pass stalled at 73). The ECO stage repaired setup on the routed
+parasitics (-79.5 ps to +5.6 ps), but its detailed route routed every net
+again, and the finished layout misses setup by 82.7 ps at the east strip,
+where the clock slew and slew misses also lie; routing, LVS and IR now
+pass sign-off (runs/fqs_signoff.rst, second run). The
 second revision is written as a scripted ECO (`make rev2`, eco/) and has
 run only on the second pass's routed top.
+
+![Routed top level, fifth pass after the ECO stage (flow/fqs/picture.py on build/fqs/6_final.def)](runs/fqs_route.png)
 
 ![Routed top level, fifth pass, detailed route without router violations, before the ECO stage (flow/fqs/picture.py on a DEF written from build/fqs/5_2_route.odb)](runs/fqs_route_p5.png)
 
 ![Detailed-route violations after two iterations, fourth pass](runs/fqs_route_drc.png)
-
-![Routed top level, second pass, with its router violations](runs/fqs_route.png)
 
 ![Placed top level, fifth pass](runs/fqs_place.png)
 
