@@ -292,3 +292,32 @@ pins.py did not change: a comparison of the two final databases found all
 209 ports on the same shapes. What signoff did not judge is as in the third
 run: the DRC deck ran on 36 of 132 windows, and 18,530 markers of 10 rules
 that stock blocks also break were not judged.
+
+
+Fifth run: one make from an empty folder
+----------------------------------------
+
+``make BANK_DIR=build/fqs_bank_clean bank-final`` from an empty folder at
+the default 4 threads, beside the top's ECO stage, to see whether one make
+rebuilds the signed-off partition (pending row bank_clean_rebuild).
+
+- Synthesis, floorplan, pins, grid, global placement, scan stitching and
+  placement: the same bytes as the fourth run's (``1_synth.v`` and every
+  ``.odb`` to ``4_place.odb`` compared by md5).
+- The tree (``5_1_cts.odb``) differs: the same log but for the legalized
+  wirelength (``HPWL after 162462.5 u`` against ``162463.2 u``) and latencies
+  0.2 ps apart; both logs say ``Using 4 thread(s)``. From there the runs
+  diverge: after the global route's repair the fourth run read -7.48 ps
+  setup and this one -32.90 ps (``5_1_grt.log``).
+- The detailed route ended at 1 violation, as the fourth run's did.
+- The ECO stage: round 1 fed a buffer to 64 pins of one net on
+  ``u_rings.g_near_ram[2]``, and its route then held at 177 violations
+  (1,583 after iteration 0, 181 from iteration 6 on); round 2 ended at 179;
+  round 3 was still running when this record was written. The markers are
+  spread over the partition, mostly M2 metal spacing (91 of 179), with
+  shorts to VDD and VSS on clock nets (``eco_drc_2.rpt``).
+
+So the partition flow is not reproducible run to run at the tree, and its
+ECO stage does not converge on this run's layout; the signed-off partition
+stays the fourth run's. Why the ECO route stalls here was not read in this
+session.

@@ -111,7 +111,33 @@ parasitics), its lines::
     clock: insertion partitions func SS   546.3 to 600.1 ps, mean 575.1 ps over 36792 pins
     clock: skew both levels func SS       154.5 ps
     clock: partition offset func SS       +57.8 ps (partition mean minus top mean)                   limit 58.8 ps (5% of the period)         pass
-@@OWN@@
+    scan: PASS 2 chains
+    scan: PASS 16 chains
+    four_state: PASS
+    flat: func SS setup worst slack -134.4 ps   limit 0 ps   FAIL
+    flat: func SS hold worst slack -14.8 ps   limit 0 ps   FAIL
+    flat: func FF setup worst slack 207.2 ps   limit 0 ps   pass
+    flat: func FF hold worst slack -31.5 ps   limit 0 ps   FAIL
+    flat: shift SS setup worst slack 4447.8 ps   limit 0 ps   pass
+    flat: shift SS hold worst slack 1.6 ps   limit 0 ps   pass
+    flat: shift FF setup worst slack 4651.8 ps   limit 0 ps   pass
+    flat: shift FF hold worst slack -16.5 ps   limit 0 ps   FAIL
+    own-checks: FAIL flat_func_SS flat_func_FF flat_shift_FF
+
+Utilization, SLVT, the clock offset across the levels, scan shift through
+all 16 top chains and both partition chains, and four-state pass. Flat
+timing fails. Its worst setup path at SS (-134.4 ps) starts in u_bank0 and
+crosses the top through five buffers on long wires (``place12645`` to
+``place12643``, 442 ps) into ``u_advance.merge_busy_g``, clocked at 627.5 ps
+in the partition against 448.7 ps at the top's register: 179 ps of skew
+against the path, which the top's own run, reading the partition's timing
+view, does not see in full. The hold misses are the crossbar column's
+entry registers into a partition's input register
+(``g_column[1].u_xbar_column.g_bank[1].entry_q[29]`` to
+``u_bank3/u_input.input_entry[29]``: 467.4 ps launch clock against 606.6 ps
+capture, -14.8 ps at SS and -31.5 ps at FF on that bus); the partitions'
+registers sit 57.8 ps after the top's on average, but some of their input
+registers are clocked 139 ps after the column registers that feed them.
 
 
 Top sign-off, first run

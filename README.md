@@ -53,7 +53,7 @@ run.
 | Top sign-off | SIGNOFF PASS | FAIL: 22 checks pass, among them routing, LVS and IR (which fail only their stale pending rows, since removed); slack, clocks, electrical and DRC (one rule item, M4.S.2 inside two partitions) open | fifth pass, ECO; runs/fqs_signoff.rst, second run |
 | Top IR drop | 1.5% at most | 0.60% VDD, 0.60% VSS | fifth pass, ECO; sign-off second run |
 | Top clocks | port skew 58.8 ps, clock slew 60 ps at TT | port skew 68.5 ps (1 of 1,928 port registers), clock slew 245.6 ps on 11 of 5,356 pins at the east strip | fifth pass, ECO; sign-off second run |
-| Flat timing, both levels | met | func SS -0.245 ns setup, -0.032 ns hold; FF -0.042 ns hold; shift hold -0.024 ns | second pass, runs/fqs_signoff.rst |
+| Flat timing, both levels | met | func SS -0.134 ns setup, -0.015 ns hold; func FF -0.032 ns hold; shift FF -0.017 ns hold; func FF setup and shift SS met | fifth pass, ECO; make own-checks, runs/fqs_signoff.rst |
 | Clock across levels | partitions within 5% of the period of the top | +57.8 ps at SS against 58.8 ps (partitions 575.1 ps, top 517.3 ps mean) | fifth pass, ECO; make own-checks |
 | Partition utilization | 52% routed | 51.95% of the core | partition sign-off, fourth run |
 | Top regions | 50% routed (second revision) | routed first revision: west 47.6%, spine 37.1%, east 32.1%; second revision not built on this pass | fifth pass, ECO; scripts/measure_utilization.py |
