@@ -70,10 +70,13 @@ run failed 14: M4.S.2, 12 markers in two pairs 38 nm apart at x = 111.50
 and 471.79 um, y = 3.38, 5.69 and 7.99 um (``drc/violations.txt``). Both
 lie inside a south-row partition (u_bank1 starts at x = 18.144 um and
 u_bank7 at 378.432 um), at the same place in each: x = 93.36 um,
-y = 2.30, 4.61 and 6.91 um of the partition, beside its SRAM column. The
-top has no M4 shape there, so this is the partition's own layout; its
-sign-off run passed DRC on the windows that it drew. The cause was not
-read in this session.
+y = 2.30, 4.61 and 6.91 um of the partition: at the east edge of
+``u_rings.g_near_ram[2]``'s SRAM (which ends at x = 93.41 um), under the
+partition's VDD strap on M5 (x = 93.312 to 93.432 um), every 2.304 um in y
+(build/fqs_bank/6_final.odb read with OpenDB). The top has no M4 shape
+there, so this is the partition's own layout; its sign-off run passed DRC
+on the windows that it drew. Which two M4 shapes meet there was not read
+in this session.
 
 Hold is met at FF in both modes (the second pass missed it by 18.7 ps). All
 that is left sits at the east strip: the worst setup path starts at the
