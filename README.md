@@ -27,7 +27,7 @@ entry selection in the west strip, for the spine's routing,
 runs/fqs_spine.rst). The figures below come from the runs named beside
 them: "fifth pass" is the top of runs/fqs_route.rst built from the flow at
 commit 77b1661 on the make-built partition (build/fqs), and "fifth pass,
-ECO" the same after the ECO stage of this commit's eco/repair.tcl and the
+ECO" the same after the ECO stage of eco/repair.tcl at commit 155bc07 and the
 finish (build/fqs/6_final.odb), "fourth pass" the
 one built from the flow at commit 3d09eb3, "second pass" the last routed
 top. Figures with placement or
