@@ -13,7 +13,7 @@ SIGNOFF_TOP ?= build/signoff/fqs
 OPENROAD_CHECK = openroad -no_splash -exit -threads 4 -python
 STA_CHECK = sta -no_init -no_splash -exit -threads 4
 
-.PHONY: own-checks own-checks-selftest flat-timing flat-timing-estimate
+.PHONY: own-checks own-checks-selftest flat-timing flat-timing-estimate twins-selftest
 
 # Every check runs, and the target fails at the end if any of them failed.
 own-checks:
@@ -56,8 +56,12 @@ flat-timing-estimate:
 	    $(STA_CHECK) scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
+# the threshold-swap stage's comparison of a cell with its other flavour, on good and bad pairs
+twins-selftest:
+	openroad -no_init -no_splash -exit scripts/twins_selftest.tcl
+
 # each check on a deliberately bad input must fail
-own-checks-selftest:
+own-checks-selftest: twins-selftest
 	$(write_check_netlists)
 	$(OPENROAD_CHECK) scripts/measure_utilization.py --selftest $(BANK_CHECK_DB)
 	$(OPENROAD_CHECK) scripts/measure_utilization.py --selftest $(TOP_CHECK_DB)

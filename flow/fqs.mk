@@ -154,7 +154,7 @@ TOP_ECO_SETUP_MARGIN ?= 25
 TOP_ECO_PARTITION_HOLD_MARGIN ?= 40
 TOP_ECO_DELAY_CLOCK_PINS ?= g_dispatch\[0\].u_dispatch.live/CLK
 TOP_ECO_ENV = ECO_BUFFER_PERCENT=$(TOP_ECO_BUFFER_PERCENT) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-  ECO_PARTITION_HOLD_MARGIN=$(TOP_ECO_PARTITION_HOLD_MARGIN) ECO_DELAY_CLOCK_PINS='$(TOP_ECO_DELAY_CLOCK_PINS)'
+  ECO_PARTITION_HOLD_MARGIN=$(TOP_ECO_PARTITION_HOLD_MARGIN) ECO_DELAY_CLOCK_PINS='$(TOP_ECO_DELAY_CLOCK_PINS)' ECO_CLOCK_REPAIR=1
 $(TOP_DIR)/stamp/extract: FORCE
 	@$(call top_stamp,extract,,flow/fqs_bank/extract.tcl flow/common/platform.tcl)
 
@@ -172,11 +172,33 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_DIR)/stamp/route
 	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
 	  $(TOP_ROUTE_OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_3_eco.log 2>&1
 
+# the threshold-swap stage: cells on the paths that still fail after the ECO route change threshold flavour
+# (same outline and pins), timed on that route's extracted wires; no wire changes
+TOP_SWAP_SETUP_MARGIN ?= 5
+TOP_SWAP_HOLD_MARGIN ?= 5
+# 1: the swaps follow the ECO stage; 0: they follow the detailed route directly, without the ECO stage
+TOP_ECO_REPAIR ?= 1
+ifeq ($(TOP_ECO_REPAIR),1)
+TOP_SWAP_INPUT = $(TOP_DIR)/5_3_eco
+else
+TOP_SWAP_INPUT = $(TOP_DIR)/5_2_route
+endif
+$(TOP_DIR)/5_3_eco.spef: $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/stamp/extract
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs_bank/extract.tcl > $(TOP_DIR)/5_3_extract.log 2>&1
+
+$(TOP_DIR)/stamp/swap: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
+	@$(call top_stamp,swap,$(TOP_SWAP_SETUP_MARGIN) $(TOP_SWAP_HOLD_MARGIN) $(TOP_ECO_REPAIR),eco/vt_swap.tcl eco/twins.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+
+$(TOP_DIR)/5_4_swap.odb: $(TOP_SWAP_INPUT).odb $(TOP_SWAP_INPUT).spef $(TOP_DIR)/stamp/swap
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ SPEF=$(TOP_SWAP_INPUT).spef \
+	  ECO_SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) ECO_SWAP_HOLD_MARGIN=$(TOP_SWAP_HOLD_MARGIN) \
+	  $(OPENROAD) eco/vt_swap.tcl > $(TOP_DIR)/5_4_swap.log 2>&1
+
 $(TOP_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 	@$(call top_stamp,finish,,flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
 
 # fill and the hand-off netlist, DEF and parasitics beside the database
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/stamp/finish
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_swap.odb $(TOP_DIR)/stamp/finish
 	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/finish.tcl > $(TOP_DIR)/6_final.log 2>&1
 
 # the partition's cell takes its layout from the partition's own GDS; with BANK_GDS empty it stays an
@@ -185,11 +207,12 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/fqs/gds.py $(BANK_GDS)
 	$(TOP_ENV) CELL_GDS_FILES="$(BANK_GDS_FILES)" PARTITION_GDS_FILES="$(BANK_GDS)" \
 	  $(PYTHON_EXE) flow/fqs/gds.py $(TOP_DIR)/6_final.def $@ > $(TOP_DIR)/6_final_gds.log 2>&1
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-route-picture
+.PHONY: top-cts top-grt top-route top-eco top-swap top-final top-route-picture
 top-cts: $(TOP_DIR)/5_1_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb
 top-eco: $(TOP_DIR)/5_3_eco.odb
+top-swap: $(TOP_DIR)/5_4_swap.odb
 top-final: $(TOP_DIR)/6_final.gds
 
 # picture of the placed top, from its DEF

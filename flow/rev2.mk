@@ -33,7 +33,7 @@ $(REV2_DIR)/stamp/repair: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 # buffering and sizing on the first revision's parasitics, then the global routes of the changed nets
 $(REV2_DIR)/5_2_repair.odb: $(REV2_DIR)/5_1_cede.odb $(REV2_BASE_SPEF) $(REV2_DIR)/stamp/repair
 	$(TOP_ENV) INPUT=$< OUTPUT=$@ SPEF=$(REV2_BASE_SPEF) ECO_BUFFER_PERCENT=$(ECO_BUFFER_PERCENT) \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_PARTITION_HOLD_MARGIN=$(TOP_ECO_PARTITION_HOLD_MARGIN) ECO_DELAY_CLOCK_PINS= \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_PARTITION_HOLD_MARGIN=$(TOP_ECO_PARTITION_HOLD_MARGIN) ECO_DELAY_CLOCK_PINS= ECO_CLOCK_REPAIR=0 \
 	  $(OPENROAD) eco/repair.tcl > $(REV2_DIR)/5_2_repair.log 2>&1
 
 $(REV2_DIR)/stamp/route: FORCE
@@ -44,11 +44,24 @@ $(REV2_DIR)/5_3_route.odb: $(REV2_DIR)/5_2_repair.odb $(REV2_DIR)/stamp/route
 	ROUTE_ITERATIONS=$(REV2_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
 	  $(TOP_ROUTE_OPENROAD) flow/fqs/route.tcl > $(REV2_DIR)/5_3_route.log 2>&1
 
+# threshold swaps on the route's extracted wires, with the first revision's script and margins; the
+# clock tree is not on any data path, so it stays as the first revision left it
+$(REV2_DIR)/5_3_route.spef: $(REV2_DIR)/5_3_route.odb $(TOP_DIR)/stamp/extract
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs_bank/extract.tcl > $(REV2_DIR)/5_3_extract.log 2>&1
+
+$(REV2_DIR)/stamp/swap: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
+	@$(call rev2_stamp,swap,$(TOP_SWAP_SETUP_MARGIN) $(TOP_SWAP_HOLD_MARGIN),eco/vt_swap.tcl eco/twins.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+
+$(REV2_DIR)/5_4_swap.odb: $(REV2_DIR)/5_3_route.odb $(REV2_DIR)/5_3_route.spef $(REV2_DIR)/stamp/swap
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ SPEF=$(REV2_DIR)/5_3_route.spef \
+	  ECO_SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) ECO_SWAP_HOLD_MARGIN=$(TOP_SWAP_HOLD_MARGIN) \
+	  $(OPENROAD) eco/vt_swap.tcl > $(REV2_DIR)/5_4_swap.log 2>&1
+
 $(REV2_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 	@$(call rev2_stamp,finish,,flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
 
 # fill, netlist, DEF, extraction and timing, with the flow's own script
-$(REV2_DIR)/6_final.odb: $(REV2_DIR)/5_3_route.odb $(REV2_DIR)/stamp/finish
+$(REV2_DIR)/6_final.odb: $(REV2_DIR)/5_4_swap.odb $(REV2_DIR)/stamp/finish
 	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/finish.tcl > $(REV2_DIR)/6_final.log 2>&1
 
 $(REV2_DIR)/6_final.gds: $(REV2_DIR)/6_final.odb flow/fqs/gds.py $(BANK_GDS)

@@ -21,7 +21,13 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+    # Extraction fills the database's own parasitic store; the timer sees the wires only once they
+    # are read back as SPEF. Until that was done here the models carried pin loads alone: clk to
+    # out_valid read 296.5 ps at SS against 413.4 ps from the partition's extracted SPEF.
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(OUTPUT)].spef
+    write_spef $spef
+    read_spef $spef
 } elseif {$placed} {
     estimate_parasitics -placement
 }
