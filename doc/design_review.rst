@@ -277,3 +277,30 @@ from the requirements and the new floorplan section alone.
      - minor
      - The formula names every term.
      - doc only
+
+Findings from runs
+------------------
+
+Faults that a run found after the reviews, with what now covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - F1
+     - The partition's timing views were written after an extraction that
+       the timer never read, so they carried pin loads alone: clock to
+       output about 54 ps short (up to 125 ps), insertion 54.5 ps short.
+       Every top run before the sixth pass, and the resolution of R25
+       above, rested on them; the top's sign-off read -43.4 ps where the
+       layout gives -112.7 ps.
+     - serious
+     - The view script reads the extraction back as SPEF; the top is
+       rebuilt from global placement on the corrected views.
+     - flat timing across both levels (make own-checks), which found it;
+       runs/fqs_route.rst, sixth pass

@@ -580,7 +580,10 @@ channel to the spine and branches symmetrically along the spine to the eight
 partition clock pins and to the top's registers. Each partition builds its
 own tree from its pin, with the SRAM clock pins on the register tree. The
 top's tree allows for the partition's internal latency as its timing views
-give it, each view written in a session with one corner.
+give it, each view written in a session with one corner from the
+partition's extracted wires, read back as SPEF (views written before the
+sixth pass of the top carried pin loads alone and gave about 54 ps less
+insertion and clock-to-output delay, runs/fqs_route.rst).
 
 The tree builder takes the top's clock gates as macro sinks and clocks them
 early, so their registers came about 150 ps ahead of the ungated ones and

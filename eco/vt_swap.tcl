@@ -1,10 +1,10 @@
 # A post-route timing ECO on a routed top that changes only threshold flavours: the cells on failing setup
 # paths go from the regular (R) to the low (L) threshold, and cells on failing hold paths the other way.
 # The kit's L and R cells of one name have the same outline, pins and obstructions and differ only in the
-# threshold implant layers (this script checks the outline and the pin shapes of every pair it uses); so the
-# routed wires stay valid
-# and no route runs again. Timing is on the routed database's extracted wires (SPEF), which the swaps
-# leave as they are. The first and the second revision use it after their detailed routes.
+# threshold implant layers (eco/twins.tcl checks the outline, pins and obstructions of every pair used), so
+# the routed wires stay valid and no route runs again. Timing is on the routed database's extracted wires
+# (SPEF), which the swaps leave as they are. Cells that drive a clock net are never swapped, so the clock
+# tree stays as it was. The first and the second revision use it after their detailed routes.
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
@@ -60,10 +60,19 @@ proc data_cells {path_end} {
             continue
         }
         set inst [$pin instance]
-        if {$inst eq "NULL"} {
+        if {$inst eq "NULL" || [get_full_name $inst] eq ""} {
             continue
         }
-        lappend cells [get_full_name $inst]
+        set odb_inst [sta::sta_to_db_inst $inst]
+        set clock 0
+        foreach iterm [$odb_inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {!$clock} {
+            lappend cells [get_full_name $inst]
+        }
     }
     return $cells
 }

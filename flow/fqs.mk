@@ -176,8 +176,10 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_DIR)/stamp/route
 # (same outline and pins), timed on that route's extracted wires; no wire changes
 TOP_SWAP_SETUP_MARGIN ?= 5
 TOP_SWAP_HOLD_MARGIN ?= 5
-# 1: the swaps follow the ECO stage; 0: they follow the detailed route directly, without the ECO stage
-TOP_ECO_REPAIR ?= 1
+# 1: the swaps follow the ECO stage; 0: they follow the detailed route directly, without the ECO stage.
+# The sixth pass (partition views with their wires) goes from its route to the swaps; its ECO stage has not
+# been run (runs/fqs_route.rst).
+TOP_ECO_REPAIR ?= 0
 ifeq ($(TOP_ECO_REPAIR),1)
 TOP_SWAP_INPUT = $(TOP_DIR)/5_3_eco
 else

@@ -69,3 +69,8 @@ fqs_rev2_repair_p5,fqs_rev2,5_2_repair,0.0252,0.000,0.0080,,,,make rev2 on fqs_f
 fqs_rev2_route_p5,fqs_rev2,5_3_route,,,,,0,,detailed route of fqs_rev2_repair_p5 at 12 threads: 9477 1109 739 123 69 60 60 11 11 0 after iterations 0 to 9; 0 router violations; 1 h 41 min; wire 686875 um
 fqs_rev2_final_p5,fqs_rev2,6_final,-0.0457,-0.110,-0.0069,,,,finish on fqs_rev2_route_p5: setup -45.7 ps SS; hold -6.9 ps FF; pins compare PASS; 144 of 25334 cells added, moved or removed (0.6%); regions west 48.0% spine 41.4% east 32.6%; SLVT 0%
 fqs_rev2_signoff_p5,fqs_rev2,signoff,-0.045747,-0.1099,-0.006949,,0,,make signoff-rev2 on fqs_rev2_final_p5: SIGNOFF FAIL; 26 passed; routing lvs drc ir (0.60%/0.60%) goals pass (die 519.91 x 223.56 um; 0.57% of cells changed); failed: frozen (3 clock buffers added by the repair), slack (7 setup endpoints; 40 hold endpoints at FF), clocks (port skew 87.0 ps), electrical (4 slew pins; 336.3 ps)
+fqs_eco2_p5_true_views,fqs,6_final,-0.1127,-0.6845,-0.0123,,,,timing of fqs_final_eco2_p5 (same SPEF) with the partition views read with their extracted wires: setup -112.7 ps SS where the views without wires gave -43.4 ps; hold -12.3 ps FF
+fqs_swap_probe_eco2_p5,fqs,6_final,-0.0444,-0.0503,-0.0026,,,,eco/vt_swap.tcl probe on fqs_final_eco2_p5 with the corrected views: 48 cells R to L and 3 L to R; slew pins 4 to 2; not a build stage
+fqs_place_p6,fqs,4_place,0.000,0.000,,,,,sixth pass: top rebuilt from global placement with the corrected partition views; ideal clock; SS
+fqs_cts_p6,fqs,5_1_cts,0.0088,0.000,0.0115,,,,sixth pass tree: partitions' branch on clknet_0_clk at 309.0-310.5 ps (277.8 ps wanted); partition registers +30.2 ps after the top's mean at SS; 664 hold buffers
+fqs_grt_p6,fqs,5_1_grt,0.0035,0.000,-0.0021,267,,,sixth pass global route: -224.8 ps SS before repair; 24227 cells, 1744 HB cells; wire 826924 um

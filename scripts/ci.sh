@@ -54,6 +54,7 @@ step synth_top make THREADS="$threads" top-synth
 step early_top signoff_early signoff/fqs.toml build/fqs/1_synth.v build/ci/early_fqs
 step floorplan_bank openroad -python -exit scripts/check_floorplan.py build/fqs_bank/4_place.odb
 step floorplan_selftest openroad -python -exit scripts/check_floorplan.py --selftest build/fqs_bank/4_place.odb
+step twins_selftest make twins-selftest
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
