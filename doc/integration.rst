@@ -235,10 +235,18 @@ partition's views, and of the models built on them, is an estimate.
 Open items
 ----------
 
-- Neither revision is signed off. The first revision's sign-off run (fifth
-  pass after the ECO stage's second round) passes routing, LVS, IR, DRC and
-  25 checks in all, and misses setup at SS by 43.4 ps, hold at FF by 12.3
-  ps, port skew, clock slew and slew at the merge's clocks. The second
+- Neither revision is signed off. The figures of this note (latencies,
+  chains, IR, straps) come from the fifth pass's layouts, which were timed
+  with partition views that lacked their wires (clock to output about 54 ps
+  short); those views are corrected, and the first revision is being
+  rebuilt on them (sixth pass: routed, setup -25.8 ps at SS on one endpoint
+  and hold met in sign-off's timing groups, slew, port skew and clock slew
+  open, its ECO stage not yet run; runs/fqs_route.rst). The hand-off views
+  under build/handoff have not been rebuilt from it. The first revision's
+  fifth-pass sign-off run (after the ECO stage's second round) passes
+  routing, LVS, IR, DRC and 25 checks in all, and misses setup at SS by
+  43.4 ps, hold at FF by 12.3 ps, port skew, clock slew and slew at the
+  merge's clocks. The second
   revision's run passes 26 checks, its goals among them, and misses setup
   by 45.7 ps, hold at FF by 6.9 ps, port skew and slew, and holds three
   added clock buffers against its frozen clock tree. The sign-off pending

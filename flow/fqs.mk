@@ -177,9 +177,9 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_DIR)/stamp/route
 TOP_SWAP_SETUP_MARGIN ?= 5
 TOP_SWAP_HOLD_MARGIN ?= 5
 # 1: the swaps follow the ECO stage; 0: they follow the detailed route directly, without the ECO stage.
-# The sixth pass (partition views with their wires) goes from its route to the swaps; its ECO stage has not
-# been run (runs/fqs_route.rst).
-TOP_ECO_REPAIR ?= 0
+# The sixth pass (partition views with their wires) was measured with 0: its route leaves 418 pins over the
+# slew limit, which only the ECO stage's buffering clears, so the flow runs the ECO stage (runs/fqs_route.rst).
+TOP_ECO_REPAIR ?= 1
 ifeq ($(TOP_ECO_REPAIR),1)
 TOP_SWAP_INPUT = $(TOP_DIR)/5_3_eco
 else

@@ -1,3 +1,42 @@
+Top sign-off, fourth run: the sixth pass's timing groups
+=======================================================
+
+``signoff run signoff/fqs.toml --only timing --out build/signoff/fqs_p6_timing -j 12``
+on build/fqs/6_final.odb of the sixth pass (runs/fqs_route.rst: the top
+rebuilt on partition views with their wires, detailed route, threshold
+swaps, finish; built by ``make top-final TOP_ECO_REPAIR=0``, without the ECO
+stage). Only the timing groups ran; DRC, LVS, IR, routing and the rest were
+not run on this layout, so the verdict is PARTIAL and nothing here is
+signed off. The tool's lines, shortened::
+
+    PASS  parasitics   3 of 3 items passed, 177 s
+    OPEN  electrical   7 of 13 items passed, 177 s
+    OPEN  slack        29 of 30 items passed, 178 s
+    PASS  corners      11 of 11 items passed, 178 s
+    PASS  exceptions   3 of 3 items passed, 664 s
+    OPEN  clocks       6 of 10 items passed, 664 s
+    PASS  constrained  19 of 19 items passed, 664 s
+    PASS  sdc          20 of 20 items passed, 666 s
+    SIGNOFF PARTIAL fqs (not signed off): 5 passed; open: slack, clocks, electrical
+
+    fail setup/func/SS: -0.025781 ns (at least 0), u_merge.nonempty[0]/QN to g_dispatch[1].u_dispatch.u_gate.u_icg/ENA; 1 of 11611 endpoints miss, by 0.02578 ns in all
+    fail slew/func/SS: 197 pins over; worst _21231_/C2 0.6647 ns (at most 0.32), _21398_/C2 0.6632 ns (at most 0.32)
+    fail slew/func/TT: 35 pins over; worst _21398_/C2 0.6037 ns (at most 0.32), _21231_/C2 0.6026 ns (at most 0.32)
+    fail slew/func/FF: 24 pins over; worst _21398_/C2 0.5722 ns (at most 0.32), _21231_/C2 0.5693 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.072282 ns (at most 0.0588), _24017_/CLK at 0.4704, mean 0.5427; 1 of 1930 port registers over
+    fail port_skew/func/TT/clk: 0.063188 ns (at most 0.0588), _24017_/CLK at 0.3433, mean 0.4065; 1 of 1930 port registers over
+    fail slew/func/TT: 92.875 ps (at most 60), u_merge.g_fifo[2].g_entry[0].stored_q[6]/CLK; 13 of 5356 pins over
+
+(the shift mode's items read the same). This is the first sign-off timing
+of the top on partition views with their wires. Hold passes in both modes
+at every corner, and setup misses on one endpoint by 25.8 ps, a dispatch
+clock gate's enable, where the fifth pass's layout on the same views
+missed by 112.7 ps after its ECO stage. What is open is what the ECO stage
+was written for and did not get to do on this pass: 197 pins over the slew
+limit left by the route (the swaps cleared part of 418), one port register
+(``_24017_``) clocked 72.3 ps ahead of the port registers' mean, and 13
+register clock pins over 60 ps of slew at TT on a merge entry clock.
+
 Top sign-off, third run: the second ECO round
 =============================================
 

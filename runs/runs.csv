@@ -74,3 +74,8 @@ fqs_swap_probe_eco2_p5,fqs,6_final,-0.0444,-0.0503,-0.0026,,,,eco/vt_swap.tcl pr
 fqs_place_p6,fqs,4_place,0.000,0.000,,,,,sixth pass: top rebuilt from global placement with the corrected partition views; ideal clock; SS
 fqs_cts_p6,fqs,5_1_cts,0.0088,0.000,0.0115,,,,sixth pass tree: partitions' branch on clknet_0_clk at 309.0-310.5 ps (277.8 ps wanted); partition registers +30.2 ps after the top's mean at SS; 664 hold buffers
 fqs_grt_p6,fqs,5_1_grt,0.0035,0.000,-0.0021,267,,,sixth pass global route: -224.8 ps SS before repair; 24227 cells, 1744 HB cells; wire 826924 um
+fqs_route_p6,fqs,5_2_route,,,,,0,,sixth pass detailed route at 12 threads: 27217 11014 11183 3002 1364 897 616 455 201 182 95 64 ... 1 (x10) 0; 0 router violations in iteration 43; 3 h 25 min; wire 717991 um; 431849 vias
+fqs_swap_p6,fqs,5_4_swap,-0.0258,-0.0258,0.0045,,,,eco/vt_swap.tcl on fqs_route_p6 (TOP_ECO_REPAIR=0): -34.9 ps SS (57 ends) before; 196 cells R to L; 418 pins over the slew limit before and 197 after
+fqs_final_p6,fqs,6_final,-0.0258,-0.0258,0.0045,,,,finish on fqs_swap_p6: setup -25.8 ps SS (1 end); hold +4.5 ps FF; 197 slew pins over 320 ps at SS
+fqs_signoff_p6_timing,fqs,signoff,-0.025781,-0.02578,,,,,signoff --only timing on fqs_final_p6: SIGNOFF PARTIAL; parasitics corners exceptions constrained sdc pass; open: slack (1 setup end -25.8 ps SS; hold met), electrical (197 slew pins at SS; 664.7 ps), clocks (port skew 72.3 ps on _24017_; clock slew 92.9 ps at TT on 13 pins); layout groups not run
+fqs_checks_p6,fqs,6_final,-0.0258,,-0.0004,,,,sixth pass before its ECO stage: make flat-timing SIGNOFF_TOP=build/signoff/fqs_p6_timing: func SS setup -25.8 ps hold +29.5 ps; func FF setup +196.9 ps hold -0.4 ps (one partition input); shift SS and FF pass; regions west 47.6% spine 36.4% east 31.7%; SLVT 0%; scan 16 top chains and 2 partition chains PASS; clock across levels and four-state not run on it
