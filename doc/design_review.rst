@@ -304,3 +304,24 @@ Faults that a run found after the reviews, with what now covers them.
        rebuilt from global placement on the corrected views.
      - flat timing across both levels (make own-checks), which found it;
        runs/fqs_route.rst, sixth pass
+   * - F2
+     - The ECO stage's clock-slew bar (70 ps at SS) was looser than the
+       specification's 60 ps at TT on the merge's entry clocks, where slew
+       at SS reads about 8% above TT: six registers at 68.9 ps (SS) were
+       left unbuffered and failed sign-off at TT.
+     - moderate
+     - The bar is 60 ps at SS (eco/repair.tcl). The centroid buffers then
+       moved the excess to the registers left on the split nets (65.7 to
+       73.4 ps at SS after the ECO route), so the entry clocks stay open
+       until their registers or their tree change.
+     - runs/fqs_route.rst, ECO stage on the sixth pass; sign-off's clocks
+       group (runs/fqs_signoff.rst, fifth run)
+   * - F3
+     - The ECO stage's detailed route stopped with DRT-1231 on a pin of a
+       net that the repair had not touched (``start_bucket[2]/D``), beside
+       a scan input that it had buffered.
+     - moderate
+     - eco/unwire.py removes the named nets' wires before the ECO route
+       (``TOP_ECO_UNWIRE_NETS``); the route then ended clean.
+     - runs/fqs_route.rst, ECO stage on the sixth pass; eco/unwire.py
+       fails on a name that is no net

@@ -79,8 +79,10 @@ report_corners "routed"
 # The tree builder left a few long clock nets at the east strip (a level-2 net of 251 um with a register
 # on it, and gated FIFO entry clocks spread over 80 um); their far register clock pins read up to 285 ps
 # at SS against the 60 ps limit at TT. A buffer at the centroid of the pins over the limit drives them.
+# The bar is 60 ps at SS: on the sixth pass, slew at SS read 8% above TT on these pins (97.4 against
+# 89.9 ps), and a bar of 70 ps at SS left six pins that read 68.9 ps at SS and over 60 ps at TT.
 # The second revision keeps the first revision's tree (ECO_CLOCK_REPAIR=0), as its frozen clock tree asks.
-set clock_slew_limit 70
+set clock_slew_limit 60
 set clock_buffers 0
 set micron [$block getDbUnitsPerMicron]
 foreach net [$block getNets] {

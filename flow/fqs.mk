@@ -148,11 +148,13 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/stamp/route
 # the ECO stage: repair on the routed database's extracted wires, then the detailed route of the nets that
 # it touched, with the route stage's own script
 TOP_ECO_BUFFER_PERCENT ?= 5
-# margins of the ECO's repair, in ps, and the clock pins that get a delay buffer (the port register that
-# the fifth pass's tree clocked 68.5 ps ahead of the port registers' mean, against 58.8 ps)
+# margins of the ECO's repair, in ps, and the clock pins that get a delay buffer: port registers that the
+# tree clocks ahead of the port registers' mean by more than the 58.8 ps budget, or close to it (fifth pass:
+# the dispatch live register, 68.5 ps; sixth pass: _24017_, the bar_next[0] register, 72.3 ps, and the
+# live register 50 ps; runs/fqs_signoff.rst)
 TOP_ECO_SETUP_MARGIN ?= 25
 TOP_ECO_PARTITION_HOLD_MARGIN ?= 40
-TOP_ECO_DELAY_CLOCK_PINS ?= g_dispatch\[0\].u_dispatch.live/CLK
+TOP_ECO_DELAY_CLOCK_PINS ?= g_dispatch\[0\].u_dispatch.live/CLK _24017_/CLK
 TOP_ECO_ENV = ECO_BUFFER_PERCENT=$(TOP_ECO_BUFFER_PERCENT) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   ECO_PARTITION_HOLD_MARGIN=$(TOP_ECO_PARTITION_HOLD_MARGIN) ECO_DELAY_CLOCK_PINS='$(TOP_ECO_DELAY_CLOCK_PINS)' ECO_CLOCK_REPAIR=1
 $(TOP_DIR)/stamp/extract: FORCE
@@ -168,7 +170,16 @@ $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef $(
 	$(TOP_ENV) $(TOP_ECO_ENV) INPUT=$< OUTPUT=$@ SPEF=$(TOP_DIR)/5_2_route.spef \
 	  $(OPENROAD) eco/repair.tcl > $(TOP_DIR)/5_3_repair.log 2>&1
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_DIR)/stamp/route
+# nets whose wires are removed before the ECO stage's route: untouched nets on which that route stopped
+# with DRT-1231 (a pin without access point), as eco/unwire.py describes
+TOP_ECO_UNWIRE_NETS ?= _05454_
+$(TOP_DIR)/stamp/unwire: FORCE
+	@$(call top_stamp,unwire,$(TOP_ECO_UNWIRE_NETS),eco/unwire.py)
+
+$(TOP_DIR)/5_3_unwire.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_DIR)/stamp/unwire
+	INPUT=$< OUTPUT=$@ NETS='$(TOP_ECO_UNWIRE_NETS)' $(OPENROAD_TOP_PYTHON) eco/unwire.py > $(TOP_DIR)/5_3_unwire.log 2>&1
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_unwire.odb $(TOP_DIR)/stamp/route
 	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
 	  $(TOP_ROUTE_OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_3_eco.log 2>&1
 
