@@ -315,7 +315,7 @@ Faults that a run found after the reviews, with what now covers them.
        73.4 ps at SS after the ECO route), so the entry clocks stay open
        until their registers or their tree change.
      - runs/fqs_route.rst, ECO stage on the sixth pass; sign-off's clocks
-       group (runs/fqs_signoff.rst, fifth run)
+       group (runs/fqs_signoff.rst, fifth and sixth runs)
    * - F3
      - The ECO stage's detailed route stopped with DRT-1231 on a pin of a
        net that the repair had not touched (``start_bucket[2]/D``), beside
@@ -325,3 +325,14 @@ Faults that a run found after the reviews, with what now covers them.
        (``TOP_ECO_UNWIRE_NETS``); the route then ended clean.
      - runs/fqs_route.rst, ECO stage on the sixth pass; eco/unwire.py
        fails on a name that is no net
+   * - F4
+     - The partition's TT timing view was not written again after the view
+       script's fix, since the top's stages named only the SS and FF views
+       as inputs; two sign-off runs timed TT on the old view and read a
+       hold miss at TT (-13.7 ps) that the layout does not have (+17.8 ps
+       on the written view).
+     - moderate
+     - The closing ECO round (eco/repair2.tcl) times all three corners and
+       asks for the TT view, so ``make top-final`` writes it; ``make
+       signoff`` writes all three views first (``top-views``).
+     - runs/fqs_signoff.rst, fifth and sixth runs

@@ -207,11 +207,48 @@ $(TOP_DIR)/5_4_swap.odb: $(TOP_SWAP_INPUT).odb $(TOP_SWAP_INPUT).spef $(TOP_DIR)
 	  ECO_SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) ECO_SWAP_HOLD_MARGIN=$(TOP_SWAP_HOLD_MARGIN) \
 	  $(OPENROAD) eco/vt_swap.tcl > $(TOP_DIR)/5_4_swap.log 2>&1
 
+# the closing ECO round (eco/repair2.tcl): small repairs at all three corners on the swapped layout's
+# extracted wires, the route of the nets that it touched, extraction and the swaps again
+# 1: the finish follows that round; 0: it follows the first swaps.
+TOP_ECO_ROUND2 ?= 1
+TOP_ECO2_MOVE_CLOCK_BUFFERS ?= eco_clkbuf_116624
+TOP_ECO2_SLEW_MARGIN ?= 5
+TOP_ECO2_SETUP_MARGIN ?= 10
+TOP_ECO2_HOLD_MARGIN ?= 5
+BANK_LIB_TT = $(BANK_VIEWS)/fqs_bank_tt.lib
+$(TOP_DIR)/stamp/eco2: FORCE | $(BANK_LIB) $(BANK_LIB_FF) $(BANK_LIB_TT)
+	@$(call top_stamp,eco2,$(TOP_ECO_BUFFER_PERCENT) $(TOP_ECO_PARTITION_HOLD_MARGIN) $(TOP_ECO2_MOVE_CLOCK_BUFFERS) $(TOP_ECO2_SLEW_MARGIN) $(TOP_ECO2_SETUP_MARGIN) $(TOP_ECO2_HOLD_MARGIN) $(TOP_ECO_REPAIR),eco/repair2.tcl flow/fqs/grt_layers.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF) $(BANK_LIB_TT))
+
+$(TOP_DIR)/5_5_repair.odb: $(TOP_DIR)/5_4_swap.odb $(TOP_SWAP_INPUT).spef $(TOP_DIR)/stamp/eco2
+	$(TOP_ENV) MACRO_TT_LIB_FILES="$(BANK_LIB_TT)" TT_LIB_FILES="$(call corner_libs,TT)" \
+	  ECO_BUFFER_PERCENT=$(TOP_ECO_BUFFER_PERCENT) ECO_PARTITION_HOLD_MARGIN=$(TOP_ECO_PARTITION_HOLD_MARGIN) \
+	  ECO_MOVE_CLOCK_BUFFERS='$(TOP_ECO2_MOVE_CLOCK_BUFFERS)' ECO2_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN) \
+	  ECO2_SETUP_MARGIN=$(TOP_ECO2_SETUP_MARGIN) ECO2_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) \
+	  INPUT=$< OUTPUT=$@ SPEF=$(TOP_SWAP_INPUT).spef $(OPENROAD) eco/repair2.tcl > $(TOP_DIR)/5_5_repair.log 2>&1
+
+$(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_5_repair.odb $(TOP_DIR)/stamp/route
+	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
+	  $(TOP_ROUTE_OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_5_eco.log 2>&1
+
+$(TOP_DIR)/5_5_eco.spef: $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/stamp/extract
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs_bank/extract.tcl > $(TOP_DIR)/5_5_extract.log 2>&1
+
+$(TOP_DIR)/5_6_swap.odb: $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/5_5_eco.spef $(TOP_DIR)/stamp/swap
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ SPEF=$(TOP_DIR)/5_5_eco.spef \
+	  ECO_SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) ECO_SWAP_HOLD_MARGIN=$(TOP_SWAP_HOLD_MARGIN) \
+	  $(OPENROAD) eco/vt_swap.tcl > $(TOP_DIR)/5_6_swap.log 2>&1
+
+ifeq ($(TOP_ECO_ROUND2),1)
+TOP_FINISH_INPUT = $(TOP_DIR)/5_6_swap
+else
+TOP_FINISH_INPUT = $(TOP_DIR)/5_4_swap
+endif
+
 $(TOP_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 	@$(call top_stamp,finish,,flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
 
 # fill and the hand-off netlist, DEF and parasitics beside the database
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_swap.odb $(TOP_DIR)/stamp/finish
+$(TOP_DIR)/6_final.odb: $(TOP_FINISH_INPUT).odb $(TOP_DIR)/stamp/finish $(TOP_DIR)/stamp/eco2
 	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/finish.tcl > $(TOP_DIR)/6_final.log 2>&1
 
 # the partition's cell takes its layout from the partition's own GDS; with BANK_GDS empty it stays an

@@ -122,3 +122,29 @@ worst. The second revision's repair must leave the clock tree as it is
 (the first revision's tree is the one that it is judged against); that
 needs a setting in eco/repair.tcl, whose edit reruns the first
 revision's ECO stage, and was not made in this run.
+
+On the sixth pass after its ECO stage (stopped)
+-----------------------------------------------
+
+``make rev2`` on build/fqs/6_final.odb of the sixth pass after its ECO
+stage (runs/fqs_route.rst), with the repair's clock switch off
+(``ECO_CLOCK_REPAIR=0``). The cut (build/fqs_rev2/5_1_cede.log)::
+
+    eco: blockage from x = 518.832 um removed
+    eco: VDD grid: 41 shapes cut, 378 shapes and 3 pin shapes removed
+    eco: VSS grid: 41 shapes cut, 378 shapes and 3 pin shapes removed
+    eco: 265 east pins moved west by 16.200 um
+
+and the repair (5_2_repair.log), with no clock net buffered::
+
+    eco: 469 nets without wires
+    eco: routed, ss setup wns -10.0 tns -10.0, hold wns 29.0 tns 0.0 ps
+    eco: repaired, new and changed nets estimated, ss setup wns 25.3 tns 0.0, hold wns 29.0 tns 0.0 ps
+    eco: 118 cells added or resized, 94 more cells
+    eco: 702 nets to route, 702 of them touched by the repair or cut at the edge
+
+Its detailed route (12 threads) read 8,921 violations after iteration 0
+(40 minutes) and was stopped in iteration 1, since the first revision's
+closing ECO round (eco/repair2.tcl) was to change the base database and
+the two routes could not run side by side on the machine's 15 cores. The
+second revision was not built again after that round in this session.

@@ -1,3 +1,53 @@
+Top sign-off, fifth run: the sixth pass after its ECO stage
+=========================================================
+
+``signoff run signoff/fqs.toml --out build/signoff/fqs -j 6 --record`` on
+build/fqs/6_final.odb of the sixth pass after the ECO stage, its route and
+the threshold swaps (runs/fqs_route.rst, "ECO stage on the sixth pass";
+flow at commit 3bd6380). Every group ran. The run's folder was kept as
+build/signoff/fqs_p6eco1. The tool's lines, shortened::
+
+    PASS  lock, size, placement, structure, grid, crossings, design, equiv, rtl, parasitics
+    OPEN  electrical   11 of 13 items passed, 411 s
+    OPEN  slack        27 of 30 items passed, 413 s
+    PASS  corners, macros, routing, bench, coverage, gatesim, lvs, power, ir, exceptions
+    OPEN  clocks       8 of 10 items passed, 1031 s
+    PASS  constrained, sdc, mutants
+    PASS  drc          3 of 3 items passed, 3706 s
+    PASS  levels, goals
+    SIGNOFF OPEN fqs (not signed off): 26 passed; open: slack, clocks, electrical
+
+    fail setup/func/SS: -0.01004 ns (at least 0), u_merge.nonempty[0]/QN to _23785_/D; 1 of 11611 endpoints miss, by 0.01004 ns in all
+    fail hold/func/TT: -0.013702 ns (at least 0), u_bank6/out_entry[0] to u_merge.g_fifo[6].g_entry[1].stored_q[0]/D; 1 of 11609 endpoints miss, by 0.0137 ns in all
+    fail slew/func/SS: 1 pins over; worst u_merge.g_fifo[5].g_entry[0].stored_q[45]/D 0.3229 ns (at most 0.32)
+    fail slew/func/TT: 63.006 ps (at most 60), u_merge.g_fifo[6].g_entry[1].stored_q[51]/CLK; 5 of 5356 pins over
+    pass port_skew/func/SS/clk: 0.048088 ns (at most 0.0588), _24017_/CLK at 0.4871, mean 0.5352; 0 of 1930 port registers over
+    pass drop/VDD: 0.60157 % (at most 1.5), 4.21 mV at u_bank7 (436.704, 53.46)
+    pass drop/VSS: 0.60471 % (at most 1.5), 4.23 mV at u_bank6 (436.512, 170.1)
+    pass shorts: 0 shorts; opens: 0 of 26543 nets open
+    pass deck: ran 258 rules (249 of the die's 1242 windows)
+    pass total: 448.9 mW on the run test=workload, mode func, corner TT
+    pass all: 96.667 % (at least 85), 29 of 30 caught; control: 95 %, 19 of 20 caught
+
+(the shift mode's items read the same). Against the fourth run, the ECO
+stage cleared 196 of the 197 slew pins (one is left 2.9 ps over, at SS
+only), brought the port registers inside the budget (48.1 ps against
+58.8 ps; the delay buffer on ``_24017_``), the clock slew from 92.9 ps on
+13 pins to 63.0 ps on 5, and setup from -25.8 to -10.0 ps on one endpoint.
+DRC, LVS, routing and IR pass on this layout.
+
+The TT hold miss is not the layout's: the partition's TT timing view,
+build/fqs_bank/views/fqs_bank_tt.lib, which sign-off reads as the typical
+view, was written at 05:04 that day, before the view script read its
+extraction back (08:24), and had not been written again, since the top's
+stages name only the SS and FF views as their inputs; ``make signoff``
+writes all three (``top-views``), but this session's stages ran without
+it. So this run, and the fourth, timed TT on a partition view without
+wires. Written again (the closing round's stage asks for it), the TT view
+gives +17.8 ps of hold at TT on the same layout (eco/repair2.tcl's
+report, build/fqs/5_5_repair.log). The fourth run's TT figures (port
+skew 63.2 ps at TT, hold at TT) rest on the same old view.
+
 Top sign-off, fourth run: the sixth pass's timing groups
 =======================================================
 

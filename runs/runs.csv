@@ -79,3 +79,9 @@ fqs_swap_p6,fqs,5_4_swap,-0.0258,-0.0258,0.0045,,,,eco/vt_swap.tcl on fqs_route_
 fqs_final_p6,fqs,6_final,-0.0258,-0.0258,0.0045,,,,finish on fqs_swap_p6: setup -25.8 ps SS (1 end); hold +4.5 ps FF; 197 slew pins over 320 ps at SS
 fqs_signoff_p6_timing,fqs,signoff,-0.025781,-0.02578,,,,,signoff --only timing on fqs_final_p6: SIGNOFF PARTIAL; parasitics corners exceptions constrained sdc pass; open: slack (1 setup end -25.8 ps SS; hold met), electrical (197 slew pins at SS; 664.7 ps), clocks (port skew 72.3 ps on _24017_; clock slew 92.9 ps at TT on 13 pins); layout groups not run
 fqs_checks_p6,fqs,6_final,-0.0258,,-0.0004,,,,sixth pass before its ECO stage: make flat-timing SIGNOFF_TOP=build/signoff/fqs_p6_timing: func SS setup -25.8 ps hold +29.5 ps; func FF setup +196.9 ps hold -0.4 ps (one partition input); shift SS and FF pass; regions west 47.6% spine 36.4% east 31.7%; SLVT 0%; scan 16 top chains and 2 partition chains PASS; clock across levels and four-state not run on it
+fqs_eco_p6_limit70,fqs,5_3_repair,0.0024,0.000,0.0030,,,,ECO repair on fqs_route_p6 with the clock-slew bar at 70 ps SS: 3 entry clocks buffered; left 6 pins at 68.9 ps SS (over 60 ps at TT); its route stopped after 10 minutes and the stage ran again at 60 ps
+fqs_eco_p6_repair,fqs,5_3_repair,0.0024,0.000,0.0030,,,,ECO repair on fqs_route_p6 (bar 60 ps SS): 5 clock nets split; delay buffers on dispatch live and _24017_; 977 slew buffers on 858 nets; 46 resized; 457 hold buffers; 3165 nets to route; figures on placement estimates for new nets
+fqs_eco_p6_route_a,fqs,5_3_eco,,,,,,,ECO detailed route at 12 threads stopped in iteration 2 with DRT-1231 (start_bucket[2]/D; untouched net _05454_); after 28923 and 2350 violations
+fqs_eco_p6_route,fqs,5_3_eco,,,,,0,,ECO detailed route with _05454_ unwired (eco/unwire.py): 28923 2357 1375 255 113 43 21 4 4 0; 1 h 05 min at 12 threads; wire 701103 um; 463418 vias
+fqs_swap_p6_eco,fqs,5_4_swap,-0.0100,-0.0100,0.0082,,,,swaps on fqs_eco_p6_route: -73.9 ps SS (35 ends) before; 33 cells to L; 6 slew pins before and 1 after
+fqs_signoff_p6_eco,fqs,signoff,-0.01004,-0.01004,-0.013702,,,,full signoff on the sixth pass after its ECO stage: SIGNOFF OPEN; 26 pass incl. drc lvs routing ir (0.60%/0.60%) power (448.9 mW) mutants; open: setup -10.0 ps SS (1 end); hold -13.7 ps at TT (1 end; partition TT view written before the view fix); 1 slew pin 322.9 ps SS; clock slew 63.0 ps TT on 5 pins; port skew 48.1 ps passes

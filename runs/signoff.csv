@@ -2,19 +2,19 @@ name,figure,value
 fqs,bench_activations_per_cycle,4
 fqs,bench_dispatches_per_cycle,4
 fqs,bench_empty_bucket_latency_cycles,11
-fqs,cell_area_um2,4257.01
+fqs,cell_area_um2,4301.35
 fqs,core_area_um2,118217
 fqs,die_area_um2,119853
 fqs,excepted_endpoints,4
 fqs,exceptions,7
-fqs,hold_slack_ns,-0.012281
+fqs,hold_slack_ns,-0.013702
 fqs,max_delays_ns,0.5
 fqs,period_ns,1.176
-fqs,power_mw,448.577
-fqs,setup_slack_ns,-0.043428
+fqs,power_mw,448.882
+fqs,setup_slack_ns,-0.01004
 fqs,synth_cells,15739
 fqs,timed_endpoints,23841
-fqs,wire_length_um,693052
+fqs,wire_length_um,701104
 fqs_bank,bench_activations_per_cycle,4
 fqs_bank,bench_dispatches_per_cycle,4
 fqs_bank,bench_empty_bucket_latency_cycles,11
