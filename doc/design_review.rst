@@ -312,8 +312,10 @@ Faults that a run found after the reviews, with what now covers them.
      - moderate
      - The bar is 60 ps at SS (eco/repair.tcl). The centroid buffers then
        moved the excess to the registers left on the split nets (65.7 to
-       73.4 ps at SS after the ECO route), so the entry clocks stay open
-       until their registers or their tree change.
+       73.4 ps at SS after the ECO route; 63.0 ps at TT on five pins), and
+       moving the buffer beside the driver (the closing round) left
+       132.6 ps on the one far register, so the entry clocks stay open
+       until their registers stand together or their tree changes.
      - runs/fqs_route.rst, ECO stage on the sixth pass; sign-off's clocks
        group (runs/fqs_signoff.rst, fifth and sixth runs)
    * - F3

@@ -209,8 +209,11 @@ $(TOP_DIR)/5_4_swap.odb: $(TOP_SWAP_INPUT).odb $(TOP_SWAP_INPUT).spef $(TOP_DIR)
 
 # the closing ECO round (eco/repair2.tcl): small repairs at all three corners on the swapped layout's
 # extracted wires, the route of the nets that it touched, extraction and the swaps again
-# 1: the finish follows that round; 0: it follows the first swaps.
-TOP_ECO_ROUND2 ?= 1
+# 1: the finish follows that round; 0: it follows the first swaps. The round's only run (sixth pass,
+# runs/fqs_route.rst) cleared the slew pin and the TT hold figure but left setup at -20.4 ps (-10.0 ps
+# before) and one register at 132.6 ps of clock slew at TT (63.0 ps on five before), so the flow's
+# result is the first swaps' (0), and the round stays as a stage to run by choice.
+TOP_ECO_ROUND2 ?= 0
 TOP_ECO2_MOVE_CLOCK_BUFFERS ?= eco_clkbuf_116624
 TOP_ECO2_SLEW_MARGIN ?= 5
 TOP_ECO2_SETUP_MARGIN ?= 10
@@ -245,10 +248,10 @@ TOP_FINISH_INPUT = $(TOP_DIR)/5_4_swap
 endif
 
 $(TOP_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
-	@$(call top_stamp,finish,,flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+	@$(call top_stamp,finish,$(TOP_ECO_ROUND2),flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
 
 # fill and the hand-off netlist, DEF and parasitics beside the database
-$(TOP_DIR)/6_final.odb: $(TOP_FINISH_INPUT).odb $(TOP_DIR)/stamp/finish $(TOP_DIR)/stamp/eco2
+$(TOP_DIR)/6_final.odb: $(TOP_FINISH_INPUT).odb $(TOP_DIR)/stamp/finish
 	$(TOP_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/finish.tcl > $(TOP_DIR)/6_final.log 2>&1
 
 # the partition's cell takes its layout from the partition's own GDS; with BANK_GDS empty it stays an

@@ -1,3 +1,64 @@
+Top sign-off, seventh run: timing groups on the written TT view
+==============================================================
+
+``signoff run signoff/fqs.toml --only timing --out build/signoff/fqs -j 12``
+on build/fqs/6_final.odb written again from the ECO stage's swapped layout
+(``TOP_ECO_ROUND2=0``; the finish of the fifth run's layout, which gives the
+same -10.0 ps), after the partition's TT view had been written again. Only
+the timing groups ran, so the verdict is PARTIAL::
+
+    PASS  parasitics   3 of 3 items passed, 138 s
+    OPEN  electrical   11 of 13 items passed, 138 s
+            fail slew/func/SS: 1 pins over; worst u_merge.g_fifo[5].g_entry[0].stored_q[45]/D 0.3229 ns (at most 0.32)
+    OPEN  slack        29 of 30 items passed, 138 s
+            fail setup/func/SS: -0.01004 ns (at least 0), u_merge.nonempty[0]/QN to _23785_/D; 1 of 11611 endpoints miss, by 0.01004 ns in all
+    PASS  corners      11 of 11 items passed, 138 s
+    OPEN  clocks       8 of 10 items passed, 504 s
+            fail slew/func/TT: 63.006 ps (at most 60), u_merge.g_fifo[6].g_entry[1].stored_q[51]/CLK; 5 of 5356 pins over
+    PASS  constrained, exceptions, sdc
+    SIGNOFF PARTIAL fqs (not signed off): 5 passed; open: slack, clocks, electrical
+
+Hold now passes at TT in both modes: the fifth run's TT miss came from the
+old TT view. What is open on the first revision's layout is setup
+(-10.0 ps, one end), one slew pin (2.9 ps over at SS) and clock slew at TT
+(63.0 ps on five pins). scripts/measure_clock.py on this run's parasitics
+(build/s10/clock_check.log): partitions +35.9 ps after the top's mean at
+SS (+17.0 ps TT, +7.6 ps FF), under the 58.8 ps bar.
+
+Top sign-off, sixth run: the closing ECO round (stopped before DRC ended)
+=======================================================================
+
+``signoff run signoff/fqs.toml --out build/signoff/fqs -j 12 --record`` on
+build/fqs/6_final.odb after the closing ECO round (runs/fqs_route.rst,
+"Closing ECO round on the sixth pass"; ``TOP_ECO_ROUND2=1``), with the
+partition's TT view written again. The run was stopped while DRC ran, once
+every other group had ended, so it has no verdict and DRC was not judged on
+this layout; its folder was kept as build/signoff/fqs_p6eco2 and the
+layout as build/fqs_round2. The groups that ended, shortened::
+
+    PASS  lock, size, placement, design, structure, crossings, grid, bench, equiv, macros, coverage, rtl, parasitics
+    FAIL  electrical   13 of 14 items passed, 180 s
+            fail pending/*: nothing fails under the pending row fqs:electrical: remove the row
+    OPEN  slack        29 of 30 items passed, 180 s
+            fail setup/func/SS: -0.020404 ns (at least 0), u_merge.nonempty[0]/QN to _23797_/D; 2 of 11611 endpoints miss, by 0.03974 ns in all
+    PASS  corners, routing, gatesim, power, ir, exceptions
+    OPEN  clocks       8 of 10 items passed, 594 s
+            fail slew/func/TT: 132.62 ps (at most 60), u_merge.g_fifo[6].g_entry[1].stored_q[0]/CLK; 1 of 5356 pins over
+    PASS  constrained, sdc, lvs, mutants
+
+Against the fifth run: no pin over the slew limit (the electrical group
+fails only on its pending row), hold met in both modes at every corner,
+TT included, on the written TT view; but setup at SS is -20.4 ps on two
+ends (-10.0 ps on one before), and the register that the moved clock
+buffer drives alone, ``u_merge.g_fifo[6].g_entry[1].stored_q[0]``, 95 um from
+the rest of its entry, reads 132.6 ps of clock slew at TT (the five
+registers that read 63.0 ps are under 60 ps). Moving the buffer to the
+driver put the long wire on the buffer's output; that register needs to
+stand with its entry, or a repeater on the branch. Since two of three
+misses are larger here, the flow's result stays the fifth run's layout
+(``TOP_ECO_ROUND2`` defaults to 0), and the round is a stage to run by
+choice.
+
 Top sign-off, fifth run: the sixth pass after its ECO stage
 =========================================================
 

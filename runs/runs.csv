@@ -85,3 +85,9 @@ fqs_eco_p6_route_a,fqs,5_3_eco,,,,,,,ECO detailed route at 12 threads stopped in
 fqs_eco_p6_route,fqs,5_3_eco,,,,,0,,ECO detailed route with _05454_ unwired (eco/unwire.py): 28923 2357 1375 255 113 43 21 4 4 0; 1 h 05 min at 12 threads; wire 701103 um; 463418 vias
 fqs_swap_p6_eco,fqs,5_4_swap,-0.0100,-0.0100,0.0082,,,,swaps on fqs_eco_p6_route: -73.9 ps SS (35 ends) before; 33 cells to L; 6 slew pins before and 1 after
 fqs_signoff_p6_eco,fqs,signoff,-0.01004,-0.01004,-0.013702,,,,full signoff on the sixth pass after its ECO stage: SIGNOFF OPEN; 26 pass incl. drc lvs routing ir (0.60%/0.60%) power (448.9 mW) mutants; open: setup -10.0 ps SS (1 end); hold -13.7 ps at TT (1 end; partition TT view written before the view fix); 1 slew pin 322.9 ps SS; clock slew 63.0 ps TT on 5 pins; port skew 48.1 ps passes
+fqs_checks_p6_eco,fqs,6_final,-0.0205,,0.0099,,,,sixth pass after its ECO stage: make own-checks SIGNOFF_TOP=build/signoff/fqs_p6eco1: func SS setup -20.5 ps (scan_in[5] to u_bank2/_39527_/SI) hold +29.5 ps; func FF setup +218.8 ps hold +9.9 ps; shift SS and FF pass; regions west 48.3% spine 42.1% east 32.5%; SLVT 0%; scan 16 top and 2 partition chains PASS; four-state PASS; clock across levels FAIL (no build/signoff/fqs parasitics: the run's folder had been renamed)
+fqs_eco2_p6_repair,fqs,5_5_repair,0.0108,0.000,0.0061,,,,closing ECO round (eco/repair2.tcl) on fqs_swap_p6_eco at SS TT FF: eco_clkbuf_116624 moved beside its driver; 3 slew buffers; 9 resized; 1 hold buffer; 33 nets to route; TT hold +17.8 ps on the written TT view
+fqs_eco2_p6_route,fqs,5_5_eco,,,,,0,,closing round's route: 985 105 95 22 11 11 0; 55 min 52 s at 12 threads; wire 701062 um; 464001 vias
+fqs_final_p6_eco2,fqs,6_final,-0.0204,-0.0397,0.0083,,,,finish after the closing round and swaps (0 changed): setup -20.4 ps SS on 2 ends; 0 slew pins; kept as build/fqs_round2; not the flow's default (TOP_ECO_ROUND2=0)
+fqs_signoff_p6_eco2,fqs,signoff,-0.020404,-0.03974,,,,,signoff on fqs_final_p6_eco2 stopped during DRC (no verdict; DRC not judged): setup -20.4 ps SS (2 ends); hold met at every corner; slew 0 pins (electrical fails only its pending row); clock slew 132.6 ps at TT on 1 pin (u_merge.g_fifo[6].g_entry[1].stored_q[0]); routing lvs ir power mutants pass
+fqs_signoff_p6_eco_tt,fqs,signoff,-0.01004,-0.01004,,,,,signoff --only timing on the ECO stage's layout (TOP_ECO_ROUND2=0) with the partition TT view written again: SIGNOFF PARTIAL; hold met at every corner incl. TT; open: setup -10.0 ps SS (1 end); 1 slew pin 322.9 ps SS; clock slew 63.0 ps TT on 5 pins; measure_clock.py partitions +35.9 ps SS +17.0 TT +7.6 FF after the top mean (pass)

@@ -9,7 +9,7 @@ credit-based lanes at the east edge. A barrier handshake on the south edge
 moves the current bucket. The design is built in ASAP7 at 850 MHz as eight
 copies of one hardened partition (`fqs_bank`) under a shared top (`fqs`).
 
-![Routed top level, sixth pass: detailed route and threshold swaps, before its ECO stage (make top-final TOP_ECO_REPAIR=0; flow/fqs/picture.py on build/fqs/6_final.def)](runs/fqs_route.png)
+![Routed top level, sixth pass after its ECO stage and threshold swaps (make top-final; flow/fqs/picture.py on build/fqs/6_final.def)](runs/fqs_route.png)
 
 The ports and their behaviour are specified in `doc/interface.rst`, the
 units, pipeline, floorplan and clocking in `doc/plan.rst`, and the review
@@ -18,41 +18,38 @@ findings with the tests that cover them in `doc/design_review.rst`.
 ## Targets and results
 
 The design is not signed off. The partition is signed off (SIGNOFF PASS,
-runs/fqs_bank_signoff.rst, sixth run). Its timing views, which the top
-reads, had been written after an extraction that the timer never read, so
-until this pass they carried pin loads alone: clock to output about 54 ps
-short (up to 125 ps), insertion 54.5 ps short (runs/fqs_route.rst, sixth
-pass). Every top figure of the fifth pass below rests on those views and is
-optimistic on the paths from the partitions: its routed layout, timed again
-with corrected views, misses setup at SS by 112.7 ps where its sign-off run
-read 43.4 ps. The view script now reads the extraction back, and the top is
-being rebuilt from global placement on the corrected views (sixth pass):
-placed met, +8.8 ps setup and +11.5 ps hold after the tree, 267 of overflow
-and +3.5 ps setup (SS) / -2.1 ps hold (FF) after the global route's
-repair. Its detailed route ended with no router violation (iteration 43,
-3 h 25 min at 12 threads), and a new threshold-swap stage (eco/vt_swap.tcl:
-R and L cells of the same abstract, timed on the extracted wires, no wire
-moved) took setup from -34.9 to -25.8 ps. Sign-off's timing groups on that
-layout (runs/fqs_signoff.rst, fourth run; the layout groups were not run):
-hold met in both modes at every corner, setup -25.8 ps at SS on one
-endpoint, and open: 197 pins over the slew limit, one port register 72.3 ps
-ahead of the mean, and clock slew of 92.9 ps at TT on 13 pins of a merge
-entry clock. Those are what the ECO stage buffers, and it has not yet run
-on this pass (the layout was built with `TOP_ECO_REPAIR=0` to measure the
-route alone; the flow's default runs the ECO stage before the swaps). Flat
-timing across both levels now reads the top's own setup figure (-25.8 ps at
-SS) and misses hold at FF by 0.4 ps on one partition input. The second revision
-(`make rev2`) was last built and signed off on the fifth pass and fails
-there (runs/fqs_rev2.rst); it has not been built on the sixth pass. Release
-1.0 is not declared, and signoff/pending lists every open item with its
-figure.
+runs/fqs_bank_signoff.rst, sixth run). The top (sixth pass,
+runs/fqs_route.rst) was rebuilt from global placement on partition timing
+views that carry their extracted wires (the earlier views had carried pin
+loads alone), routed without router violation (iteration 43, 3 h 25 min at
+12 threads), then taken through the ECO stage (repair on the route's
+extracted wires and the route of the 3,165 nets that it touched, clean in
+1 h 05 min) and threshold swaps. Its full sign-off run (runs/fqs_signoff.rst,
+fifth run) gives SIGNOFF OPEN with 26 checks passing, DRC, LVS, routing,
+IR (0.60% per rail) and port-register skew (48.1 ps against 58.8 ps) among
+them, and three small misses open: setup -10.0 ps at SS on one endpoint,
+one pin 2.9 ps over the slew limit at SS, and clock slew of 63.0 ps
+against 60 ps at TT on five registers of one merge entry clock. That
+run's hold miss at TT (-13.7 ps) was read on a partition TT view written
+before the view fix; on the view written again, hold at TT reads +17.8 ps
+(runs/fqs_signoff.rst, fifth and seventh runs). A closing ECO round at all
+three corners (eco/repair2.tcl, `TOP_ECO_ROUND2=1`) cleared the slew pin
+but read setup -20.4 ps and 132.6 ps of clock slew on one register (sixth
+run), so it is not the flow's default. Flat timing across both levels
+misses setup at SS by 20.5 ps on a scan input path inside a partition and
+meets hold. The second revision (`make rev2`) was last built and signed
+off on the fifth pass and fails there (runs/fqs_rev2.rst); its build on
+this pass was stopped in its route when the closing round changed the
+base. Release 1.0 is not declared, and signoff/pending lists every open
+item with its figure.
 
 The RTL was last changed at commit d6e17af (per-bank entry selection in
 the west strip, for the spine's routing, runs/fqs_spine.rst). The figures
 below come from the runs named beside them: "sixth pass" is the top of
 runs/fqs_route.rst rebuilt on the corrected partition views, placement to
-route from the flow at commit 2eda49f, swaps and finish at commit 409e60f
-(build/fqs); "fifth pass" is the top built from the flow at commit
+route from the flow at commit 2eda49f, its ECO stage, swaps and finish
+from the flow at commit 3bd6380 (build/fqs), its closing ECO round at
+commit f9f0813 (kept as build/fqs_round2); "fifth pass" is the top built from the flow at commit
 77b1661 on views without wires; "ECO, second round" is the fifth pass
 after the ECO stage of eco/repair.tcl at commit 76eb8d2 and the finish, its
 sign-off figures recorded at commit 25ef389 (that build is kept as
@@ -68,7 +65,7 @@ every decisive run.
 | Dispatches per cycle | 4 | 4.000 | signoff bench, `+test=workload` |
 | Empty-bucket latency | 13 cycles at most | 11 cycles | signoff bench, `+test=latency` |
 | Partition cells | about 25,000 | 22,367 synthesized at `HEAD_DEPTH` = 6 | partition sign-off, second run |
-| Top cells | about 16,000 | 15,747 synthesized; 24,227 after global-route repair, 1,744 of them hold cells (sixth pass); fifth pass 23,825 and 1,452, 25,334 routed after the ECO stage's second round | sixth and fifth pass |
+| Top cells | about 16,000 | 15,747 synthesized; 24,227 after global-route repair, 1,744 of them hold cells (sixth pass), 25,673 routed after its ECO stage; fifth pass 23,825 and 1,452, 25,334 routed after the ECO stage's second round | sixth and fifth pass |
 | Partition setup and hold, routed | met at SS and FF | +0.0078 ns setup (SS), +0.0099 ns hold (FF) | partition sign-off, sixth run (built by make) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | runs/fqs_bank_signoff.rst, sixth run (built by make; the finish removes the SRAM rails' single V4 cuts) |
 | Partition IR drop | 1.0% at most | 0.25% VDD, 0.27% VSS | partition sign-off, sixth run |
@@ -76,17 +73,17 @@ every decisive run.
 | Top setup and hold after the tree | met at SS and FF | +0.009 ns setup (SS), +0.012 ns hold (FF); fifth pass +0.006 and +0.014 ns | sixth pass, 5_1_cts.log |
 | Top global route | no overflow | 267 of overflow before repair, -0.225 ns setup (SS) before and +0.004 ns after repair, -0.002 ns hold (FF, 3.4 ps in all) after repair; fifth pass 323, -0.110, +0.002 and +0.010 ns | sixth pass, 5_1_grt_route.log and 5_1_grt.log |
 | Top routed | no router violation | 0 after the detailed route (iteration 43, 3 h 25 min at 12 threads); fifth pass 0 after its first route (28 iterations, 3 h 03 min) and after the second ECO round's route | sixth pass, runs/fqs_route.rst |
-| Top setup and hold, routed | met at SS and FF | -0.043 ns setup (SS, 47 of 11,611 endpoints), -0.012 ns hold (FF, 4 scan inputs at the merge) on views without wires; -0.113 ns setup with corrected views on the same layout; first round -0.083 ns and +0.008 ns | fifth pass, ECO second round; sign-off third run; runs/fqs_route.rst, sixth pass |
-| Top setup and hold, routed, corrected views | met at SS and FF | -0.026 ns setup (SS, 1 of 11,611 endpoints), hold met in both modes at every corner; -0.035 ns before the threshold swaps | sixth pass before its ECO stage; sign-off fourth run (timing groups) |
-| Top sign-off timing groups, corrected views | pass | PARTIAL: parasitics, corners, sdc, constrained, exceptions pass; slack (above), electrical (197 slew pins, 664.7 ps) and clocks (port skew 72.3 ps, clock slew 92.9 ps at TT on 13 pins) open; layout groups not run | sixth pass before its ECO stage; runs/fqs_signoff.rst, fourth run |
-| Top sign-off | SIGNOFF PASS | FAIL: 25 checks pass, among them routing, LVS, IR and DRC (which fails only its stale pending row, since removed); slack, clocks and electrical open; timed with partition views without wires | fifth pass, ECO second round; runs/fqs_signoff.rst, third run |
-| Top IR drop | 1.5% at most | 0.60% VDD, 0.60% VSS | fifth pass, ECO second round; sign-off third run |
-| Second revision | SIGNOFF PASS; west and south pins unchanged, east pins in order, moved by the ceded width; at most 40% of the top's cells changed | not built on the sixth pass; on the fifth pass (views without wires): FAIL: 26 checks pass, among them routing, LVS, DRC, IR (0.60%) and the goals; setup -0.046 ns (SS, 7 endpoints), hold -0.007 ns (FF, 40 endpoints), 4 slew pins, port skew 87.0 ps, and the frozen clock tree (3 clock buffers added); pin comparison PASS; 144 of 25,334 cells changed (0.6%) | runs/fqs_rev2.rst |
-| Top clocks | port skew 58.8 ps, clock slew 60 ps at TT | port skew 72.3 ps (1 of 1,930 port registers, `_24017_` early), clock slew 92.9 ps at TT on 13 of 5,356 pins (a merge entry clock); fifth pass after its ECO stage 107.0 ps and 132.5 ps on 7 pins | sixth pass before its ECO stage; sign-off fourth run (timing groups) |
-| Flat timing, both levels | met | func SS -0.026 ns setup, +0.030 ns hold; func FF +0.197 ns setup, -0.0004 ns hold (one partition input); shift met; fifth pass (views without wires) func SS -0.124 ns | sixth pass before its ECO stage; make flat-timing on sign-off's fourth run |
-| Clock across levels | partitions within 5% of the period of the top | sixth pass: +30.2 ps at SS in the tree's estimate (5_1_cts.log), not measured routed; fifth pass +56.8 ps at SS against 58.8 ps (partitions 575.4 ps, top 518.6 ps mean) | sixth pass 5_1_cts.log; fifth pass, ECO second round, make own-checks |
+| Top setup and hold, routed | met at SS and FF | -0.010 ns setup (SS, 1 of 11,611 endpoints), hold met at SS and FF; TT hold -0.014 ns on a partition TT view written before the view fix, +0.018 ns on the view written again; closing ECO round -0.020 ns (2 endpoints); before the ECO stage -0.026 ns | sixth pass after its ECO stage; sign-off fifth, sixth and seventh runs |
+| Top setup and hold, fifth pass | met at SS and FF | -0.043 ns setup (SS) on views without wires, -0.113 ns with corrected views on the same layout | fifth pass, ECO second round; sign-off third run; runs/fqs_route.rst, sixth pass |
+| Top routed, ECO stage | no router violation | 0 after the ECO route of 3,165 nets (10 iterations, 1 h 05 min at 12 threads); 0 after the closing round's route of 33 nets (7 iterations, 56 min) | sixth pass, runs/fqs_route.rst |
+| Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass, among them DRC, LVS, routing, IR and port skew; slack (setup -10.0 ps SS), electrical (1 pin, 322.9 ps against 320 ps at SS) and clocks (clock slew 63.0 ps at TT on 5 pins) open | sixth pass after its ECO stage; runs/fqs_signoff.rst, fifth run |
+| Top IR drop | 1.5% at most | 0.60% VDD, 0.60% VSS | sixth pass after its ECO stage; sign-off fifth run |
+| Second revision | SIGNOFF PASS; west and south pins unchanged, east pins in order, moved by the ceded width; at most 40% of the top's cells changed | its build on the sixth pass after the ECO stage was stopped in its route (runs/fqs_rev2.rst); on the fifth pass (views without wires): FAIL: 26 checks pass, among them routing, LVS, DRC, IR (0.60%) and the goals; setup -0.046 ns (SS, 7 endpoints), hold -0.007 ns (FF, 40 endpoints), 4 slew pins, port skew 87.0 ps, and the frozen clock tree (3 clock buffers added); pin comparison PASS; 144 of 25,334 cells changed (0.6%) | runs/fqs_rev2.rst |
+| Top clocks | port skew 58.8 ps, clock slew 60 ps at TT | port skew 48.1 ps (SS); clock slew 63.0 ps at TT on 5 of 5,356 pins (one merge entry clock); closing ECO round 132.6 ps on 1 pin; before the ECO stage 72.3 ps and 92.9 ps on 13 pins | sixth pass after its ECO stage; sign-off fifth and sixth runs |
+| Flat timing, both levels | met | func SS -0.0205 ns setup (scan_in[5] into u_bank2's first scan register, through its input hold buffers), +0.030 ns hold; func FF +0.219 ns setup, +0.010 ns hold; shift met; before the ECO stage func SS -0.026 ns, FF hold -0.0004 ns | sixth pass after its ECO stage; make own-checks on sign-off's fifth run |
+| Clock across levels | partitions within 5% of the period of the top | +35.9 ps at SS (partitions 571.1 ps, top 535.2 ps mean), +17.0 ps TT, +7.6 ps FF against 58.8 ps | sixth pass after its ECO stage; scripts/measure_clock.py on sign-off's seventh run |
 | Partition utilization | 52% routed | 51.95% of the core | partition sign-off, fourth run |
-| Top regions | 50% routed (second revision) | routed first revision, sixth pass: west 47.6%, spine 36.4%, east 31.7%; fifth pass west 47.9%, spine 40.9%, east 32.5%; second revision (fifth pass): west 48.0%, spine 41.4%, east 32.6% (the ceded strip lies outside the regions) | sixth and fifth pass; scripts/measure_utilization.py |
+| Top regions | 50% routed (second revision) | routed first revision, sixth pass after its ECO stage: west 48.3%, spine 42.1%, east 32.5%; second revision (fifth pass): west 48.0%, spine 41.4%, east 32.6% (the ceded strip lies outside the regions) | sixth and fifth pass; scripts/measure_utilization.py |
 | Outline | about 2.4:1, 120,000 um^2 at most | 536.112 x 223.560 um (2.40:1), 119,853 um^2; column channels 1.728 um, spine 11.88 um | fourth and fifth pass floorplan |
 | SLVT share | 25% at most | 0% in the routed partition and in the top | scripts/measure_slvt.py |
 | Line and branch coverage | 90% | 99.5% and 99.5% | signoff coverage (also in CI) |
@@ -139,8 +136,11 @@ its route ended clean in 9 iterations (runs/fqs_rev2.rst).
 The sixth pass (runs/fqs_route.rst) found that the partition's timing views
 had carried pin loads alone, rebuilt the top from global placement on
 corrected views, routed it without router violation, and measured it after
-threshold swaps alone; its ECO stage and the second revision on it are the
-next runs.
+threshold swaps alone. Its ECO stage (clock-slew bar of 60 ps at SS, a
+delay buffer on the early port register, and the wire of one untouched net
+removed after the router stopped on it with DRT-1231) routed clean and
+leaves three small misses at sign-off; a closing round at all three
+corners traded them for two larger ones and is not the default.
 
 ![Routed top level, fifth pass, detailed route without router violations, before the ECO stage (flow/fqs/picture.py on a DEF written from build/fqs/5_2_route.odb)](runs/fqs_route_p5.png)
 
