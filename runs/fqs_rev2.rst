@@ -147,4 +147,4 @@ Its detailed route (12 threads) read 8,921 violations after iteration 0
 (40 minutes) and was stopped in iteration 1, since the first revision's
 closing ECO round (eco/repair2.tcl) was to change the base database and
 the two routes could not run side by side on the machine's 15 cores. The
-second revision was not built again after that round in this session.
+second revision has not been built again since that round.

@@ -102,7 +102,7 @@ build/fqs_bank/views/fqs_bank_tt.lib, which sign-off reads as the typical
 view, was written at 05:04 that day, before the view script read its
 extraction back (08:24), and had not been written again, since the top's
 stages name only the SS and FF views as their inputs; ``make signoff``
-writes all three (``top-views``), but this session's stages ran without
+writes all three (``top-views``), but ``make top-final`` alone ran without
 it. So this run, and the fourth, timed TT on a partition view without
 wires. Written again (the closing round's stage asks for it), the TT view
 gives +17.8 ps of hold at TT on the same layout (eco/repair2.tcl's
