@@ -270,10 +270,28 @@ $(TOP_DIR)/5_6_swap.odb: $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/5_5_eco.spef $(TOP_DI
 	  $(OPENROAD) eco/vt_swap.tcl > $(TOP_DIR)/5_6_swap.log 2>&1
 
 ifeq ($(TOP_ECO_ROUND2),1)
-TOP_FINISH_INPUT = $(TOP_DIR)/5_6_swap
+TOP_PORT_INPUT = $(TOP_DIR)/5_6_swap
+TOP_PORT_SPEF = $(TOP_DIR)/5_5_eco.spef
 else
-TOP_FINISH_INPUT = $(TOP_DIR)/5_4_swap
+TOP_PORT_INPUT = $(TOP_DIR)/5_4_swap
+TOP_PORT_SPEF = $(TOP_SWAP_INPUT).spef
 endif
+
+# threshold swaps on the paths from the input ports (eco/port_swap.tcl). Flat timing across both levels
+# counts the port budgets from a reference register clocked 34.6 ps later than the top's at SS (the
+# partitions' registers join the mean), and reads 42.4 ps less time into a partition than its view gives
+# (scan_in[5] into u_bank2); these margins, 3 ps above those figures, come on top of the swaps' own.
+TOP_PORT_SETUP_MARGIN ?= 38
+TOP_PORT_PARTITION_MARGIN ?= 80
+$(TOP_DIR)/stamp/ports: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
+	@$(call top_stamp,ports,$(TOP_SWAP_SETUP_MARGIN) $(TOP_SWAP_HOLD_MARGIN) $(TOP_SWAP_SLVT) $(TOP_PORT_SETUP_MARGIN) $(TOP_PORT_PARTITION_MARGIN),eco/port_swap.tcl eco/twins.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+
+$(TOP_DIR)/5_7_ports.odb: $(TOP_PORT_INPUT).odb $(TOP_PORT_SPEF) $(TOP_DIR)/stamp/ports
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ SPEF=$(TOP_PORT_SPEF) $(TOP_SWAP_ENV) ECO_SWAP_SLVT=$(TOP_SWAP_SLVT) \
+	  ECO_PORT_SETUP_MARGIN=$(TOP_PORT_SETUP_MARGIN) ECO_PORT_PARTITION_MARGIN=$(TOP_PORT_PARTITION_MARGIN) \
+	  $(OPENROAD) eco/port_swap.tcl > $(TOP_DIR)/5_7_ports.log 2>&1
+
+TOP_FINISH_INPUT = $(TOP_DIR)/5_7_ports
 
 $(TOP_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 	@$(call top_stamp,finish,$(TOP_ECO_ROUND2),flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))

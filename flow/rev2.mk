@@ -91,10 +91,23 @@ $(REV2_DIR)/5_6_swap.odb: $(REV2_DIR)/5_5_eco.odb $(REV2_DIR)/5_5_eco.spef $(REV
 	  $(OPENROAD) eco/vt_swap.tcl > $(REV2_DIR)/5_6_swap.log 2>&1
 
 ifeq ($(REV2_ROUND2),1)
-REV2_FINISH_INPUT = $(REV2_DIR)/5_6_swap
+REV2_PORT_INPUT = $(REV2_DIR)/5_6_swap
+REV2_PORT_SPEF = $(REV2_DIR)/5_5_eco.spef
 else
-REV2_FINISH_INPUT = $(REV2_DIR)/5_4_swap
+REV2_PORT_INPUT = $(REV2_DIR)/5_4_swap
+REV2_PORT_SPEF = $(REV2_DIR)/5_3_route.spef
 endif
+
+# the first revision's threshold swaps on the paths from the input ports, with its margins (flow/fqs.mk)
+$(REV2_DIR)/stamp/ports: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
+	@$(call rev2_stamp,ports,$(TOP_SWAP_SETUP_MARGIN) $(TOP_SWAP_HOLD_MARGIN) $(TOP_SWAP_SLVT) $(TOP_PORT_SETUP_MARGIN) $(TOP_PORT_PARTITION_MARGIN),eco/port_swap.tcl eco/twins.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+
+$(REV2_DIR)/5_7_ports.odb: $(REV2_PORT_INPUT).odb $(REV2_PORT_SPEF) $(REV2_DIR)/stamp/ports
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ SPEF=$(REV2_PORT_SPEF) $(TOP_SWAP_ENV) ECO_SWAP_SLVT=$(TOP_SWAP_SLVT) \
+	  ECO_PORT_SETUP_MARGIN=$(TOP_PORT_SETUP_MARGIN) ECO_PORT_PARTITION_MARGIN=$(TOP_PORT_PARTITION_MARGIN) \
+	  $(OPENROAD) eco/port_swap.tcl > $(REV2_DIR)/5_7_ports.log 2>&1
+
+REV2_FINISH_INPUT = $(REV2_DIR)/5_7_ports
 
 # fill, netlist, DEF, extraction and timing, with the flow's own script
 $(REV2_DIR)/6_final.odb: $(REV2_FINISH_INPUT).odb $(REV2_DIR)/stamp/finish
