@@ -65,8 +65,11 @@ $(REV2_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 # revision's swapped layout and its own extraction: nets near the new east edge route longer after the cut
 # than the repair's estimates (on the sixth pass, _11670_ from 53 to 138 um, -68.8 ps at SS; runs/fqs_rev2.rst),
 # so sizing, buffering and hold repair are judged once more on the extracted wires, and the touched nets are
-# routed again. 1: the finish follows that round; 0: it follows the first swaps.
-REV2_ROUND2 ?= 0
+# routed again. 1: the finish follows that round; 0: it follows the first swaps. Built on the first
+# revision's port swaps, the second revision without the round leaves one pin over its slew limit at SS
+# (wire18154/A, 324.7 ps against 320 ps), on the 112 um of wire from the input port bar_bucket[4] to its
+# first buffer, which no threshold swap cures, and sign-off's electrical check fails on it; so the round is on.
+REV2_ROUND2 ?= 1
 # the SL step of the swaps (TOP_SWAP_SLVT) goes to the last swap stage, as in the first revision
 REV2_SWAP1_SLVT = $(if $(filter 1,$(REV2_ROUND2)),0,$(TOP_SWAP_SLVT))
 $(REV2_DIR)/stamp/eco2: FORCE | $(BANK_LIB) $(BANK_LIB_FF) $(BANK_LIB_TT)
@@ -107,7 +110,16 @@ $(REV2_DIR)/5_7_ports.odb: $(REV2_PORT_INPUT).odb $(REV2_PORT_SPEF) $(REV2_DIR)/
 	  ECO_PORT_SETUP_MARGIN=$(TOP_PORT_SETUP_MARGIN) ECO_PORT_PARTITION_MARGIN=$(TOP_PORT_PARTITION_MARGIN) \
 	  $(OPENROAD) eco/port_swap.tcl > $(REV2_DIR)/5_7_ports.log 2>&1
 
-REV2_FINISH_INPUT = $(REV2_DIR)/5_7_ports
+# the drivers of pins still over their slew limit, one more threshold step at a time (eco/slew_swap.tcl);
+# it names a pin that it cannot cure, such as one on a net driven by an input port (runs/fqs_rev2.rst)
+$(REV2_DIR)/stamp/slew: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
+	@$(call rev2_stamp,slew,$(TOP_SWAP_SETUP_MARGIN) $(TOP_SWAP_HOLD_MARGIN) $(TOP_SWAP_SLVT),eco/slew_swap.tcl eco/twins.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+
+$(REV2_DIR)/5_8_slew.odb: $(REV2_DIR)/5_7_ports.odb $(REV2_PORT_SPEF) $(REV2_DIR)/stamp/slew
+	$(TOP_ENV) INPUT=$< OUTPUT=$@ SPEF=$(REV2_PORT_SPEF) $(TOP_SWAP_ENV) ECO_SWAP_SLVT=$(TOP_SWAP_SLVT) \
+	  $(OPENROAD) eco/slew_swap.tcl > $(REV2_DIR)/5_8_slew.log 2>&1
+
+REV2_FINISH_INPUT = $(REV2_DIR)/5_8_slew
 
 # fill, netlist, DEF, extraction and timing, with the flow's own script
 $(REV2_DIR)/6_final.odb: $(REV2_FINISH_INPUT).odb $(REV2_DIR)/stamp/finish
