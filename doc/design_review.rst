@@ -353,3 +353,41 @@ Faults that a run found after the reviews, with what now covers them.
        and slew edits, whose setup cost the SL step then repays.
      - runs/fqs_route.rst, closing ECO round, second attempt;
        runs/fqs_rev2.rst; ``make twins-selftest``
+   * - F6
+     - Flat timing across both levels failed functional setup at SS on six
+       paths from input ports (-20.9 ps at worst) that the top, timed on
+       the partitions' views, reads met. The port budgets count from a
+       register at the mean arrival of the block's registers: on the views
+       that mean is the top's own (535.2 ps), flat it takes in the
+       partitions' 36,792 registers (566.6 ps), so every input has 34.6 ps
+       less time flat. Into a partition the view also gives 42.4 ps more
+       than flat timing reads (``scan_in[5]`` into u_bank2; 49.5 ps on
+       ``scan_in[11]`` into u_bank5).
+     - serious
+     - eco/port_swap.tcl (5_7_ports, both revisions): one-step threshold
+       swaps on the paths from the inputs until each has that much more
+       setup margin at SS (38 ps at the top's registers, 80 ps at the
+       partitions); 25 cells on the first revision. The partition margin
+       was set from the u_bank2 path, and flat timing leaves +2.5 ps on the
+       u_bank5 one. Why the view reads more time than the partition's own
+       netlist was not traced.
+     - runs/fqs_route.rst, threshold swaps on the input ports' paths;
+       flat timing in ``make own-checks`` (runs/fqs_signoff.rst)
+   * - F7
+     - A partition built from an empty folder does not repeat its earlier
+       build at the same thread count: synthesis to placement come out
+       byte-identical, but the clock-tree stage's ``optimize_mirroring``
+       mirrored 12,211 cells in one run and 12,212 in another (HPWL
+       162,462.3 against 162,463.2 um), and every later stage differs;
+       two runs of that stage without it, from the same placement, gave
+       the same bytes. The
+       top's flow calls it after its tree too, and its closing round names
+       instances and nets of one build, so a top built again that differs
+       stops at the first name that it does not find.
+     - serious
+     - Open: the flow is to leave ``optimize_mirroring`` out after the
+       clock tree (or use a tool version whose mirroring repeats), and the
+       closing round's edits are to find their objects by query; both
+       change every layout from the tree on.
+     - runs/fqs_bank_signoff.rst, fifth and seventh runs; pending rows
+       bank_clean_rebuild and clean_signoff_run

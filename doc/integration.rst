@@ -11,9 +11,9 @@ connect, time and check the block. The behaviour at the ports is given in the
 interface specification.
 
 The figures below come from the runs named beside them: the first
-revision is the sixth pass after its ECO stage, closing round and threshold
-swaps, signed off on the layouts in the build folder (SIGNOFF PASS, top
-sign-off's eighth run), and the second revision is built from it by
+revision is the sixth pass after its ECO stage, closing round, threshold
+swaps and port swaps, signed off on the layouts in the build folder (SIGNOFF
+PASS, top sign-off's ninth run), and the second revision is built from it by
 ``make rev2`` and signed off on the same terms (SIGNOFF PASS,
 runs/fqs_rev2.rst).
 
@@ -37,7 +37,7 @@ east pins, x                        535.920 to 536.112 um       519.720 to 519.9
 west and south pins                 as listed below             identical
 M7 supply straps (VDD, VSS)         99 of each, x = 2.808 to    96 of each, x = 2.808 to
                                     535.252 um                  519.052 um
-top cells added, moved or removed   none                        96 of 25,679 (0.4%,
+top cells added, moved or removed   none                        97 of 25,679 (0.4%,
                                                                 ``changes.txt``)
 ==================================  ==========================  ==========================
 
@@ -102,7 +102,7 @@ its own.
 Latency at ``clk``  SS              TT              FF
 ==================  ==============  ==============  ==============
 first revision      366 to 511 ps   284 to 404 ps   237 to 341 ps
-second revision     366 to 518 ps   284 to 411 ps   237 to 349 ps
+second revision     366 to 517 ps   284 to 409 ps   237 to 347 ps
 ==================  ==============  ==============  ==============
 
 The figures are the rising-edge latencies from ``clk`` to the top's own
@@ -139,6 +139,16 @@ block. Minimum external delays are 0. The block is constrained with a
 uncertainty 35 ps, hold uncertainty 8 ps and 5% derates on cells and nets,
 early and late. ``rst_n`` is asynchronous and has no budget. Its path to the
 reset synchronizer is bounded to 500 ps in functional mode.
+
+The reference register differs between the two ways the block is timed.
+On the top with the partitions' timing models, which hold no register, the
+mean is that of the top's own 5,356 registers: 535.2 ps at SS. Flat, with
+the partitions' 36,792 registers as well, it is 566.6 ps, and the
+reference's late arrival lies 34.6 ps later, so each input has 34.6 ps
+less time flat and each output as much more. The first revision meets its
+input budgets both ways (flat timing in ``make own-checks``). A chip flow
+that times the block by its Liberty model sees the top's view of it; the
+models' clock-to-port arcs are absolute and need no reference register.
 
 Reset
 -----
@@ -239,20 +249,20 @@ partition's views, and of the models built on them, is an estimate.
 Open items
 ----------
 
-- The first revision's top level passes sign-off (eighth run, 29 checks)
+- The first revision's top level passes sign-off (ninth run, 29 checks)
   and the partition passes its own (sixth run), each on the layouts that
   the flow's stages made one at a time in the build folder. The release
   asks for one ``make signoff`` from an empty build folder, which has not
   been run: it takes longer than one working session, and the partition
   rebuilt from an empty folder has not reproduced its signed-off run. The
   second revision passes its own sign-off (30 checks) on the same terms.
-- Flat timing across both levels (the project's own check) is listed in
-  the sign-off pending list with its figure; the top is timed there on the
-  partitions' models, which the flat check does not use.
+- Flat timing across both levels (the project's own check) passes on the
+  first revision with +2.5 ps of setup at SS, on a path from ``scan_in[11]``
+  into a partition; it has not been run on the second revision.
 - The top's own regions stay under 50% utilization in the second revision
   (the ceded strip lies outside them), against the specification's 50%.
-- 137 of the first revision's top cells (0.5%) are SL cells, put there by
-  the threshold swaps after the route; the second revision adds four.
+- 141 of the first revision's top cells (0.5%) are SL cells, put there by
+  the threshold swaps after the route; the second revision has 146 (0.6%).
 - Both SDC files read ``/opt/signoff/sdc.tcl`` for the mean clock arrival
   at the block's registers (``at_mean_arrival``). A chip flow without that
   script must replace the reference with the figure that it gives on the

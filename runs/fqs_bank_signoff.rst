@@ -373,3 +373,69 @@ The recorded figures equal the fourth run's. Static drop is 0.249% on VDD
 and 0.265% on VSS (1.86 mV, the recorded figure, as in the fourth run); the
 fourth run's VDD figure was not kept, so the removed cuts' share of the VDD
 drop is not known.
+
+
+Seventh run: ``make signoff`` from an empty folder
+--------------------------------------------------
+
+``make signoff THREADS=4`` on a clean clone of commit 97321bd, its build
+folder empty (/var/cache/fqs-clean, outside the work tree), started at
+01:51 and run beside the top's work at a lower priority (nice 15 from
+02:17). It builds the partition first. What it gave before it was stopped
+when this work was landed:
+
+- Synthesis to placement: the same bytes as the signed-off partition's
+  (``1_synth.v`` and every ``.odb`` to ``4_place.odb``, compared with cmp),
+  as in the fifth run.
+- The tree (``5_1_cts.odb``) differs again. The two logs differ first at
+  the line of ``optimize_mirroring``, the last command of the stage::
+
+      [INFO DPL-0020] Mirrored 12211 instances       (this run)
+      [INFO DPL-0020] Mirrored 12212 instances       (signed-off run)
+      [INFO DPL-0022] HPWL after           162462.3 u   (this run; fifth run 162462.5 u)
+      [INFO DPL-0022] HPWL after           162463.2 u   (signed-off run)
+
+  and then only in latencies 0.2 ps apart. The slack after the tree is the
+  same (+8.76 ps setup, +7.77 ps hold), but after the global route's repair
+  it reads -36.33 ps (signed-off run -7.48 ps, fifth run -32.90 ps).
+- A probe ran the tree stage twice from the signed-off ``4_place.odb``
+  with ``optimize_mirroring`` left out (build/s12/cts_nomirror.tcl, a
+  copy of flow/fqs_bank/cts.tcl without that line, 4 threads each, side by
+  side): the two databases are byte-identical. So the stage's mirroring is
+  what makes the partition differ from run to run; the rest of the stage
+  repeats.
+- The detailed route converged to 0 violations in 15 iterations (1 h 56
+  min at 4 threads and low priority)::
+
+      9570 1656 1100 30 12 12 4 4 4 4 4 4 4 4 0
+
+- The ECO stage found no router marker, added or resized 61 cells and
+  removed the wires of 108 nets; its route's first iteration read 1,403
+  violations.
+- The ECO route ended clean after 4 iterations (1,403, 151, 110, 0), and
+  the finish read +13.2 ps setup at SS and +8.4 ps hold at FF (signed-off
+  run +8.1 and +9.9 ps). From the same make the top was synthesized (the
+  same ``1_synth.v`` as build/fqs's), floorplanned and placed on this
+  partition's views, which differ from the signed-off ones, and the make
+  was stopped in the top's tree stage after 4 h 11 min.
+
+A sign-off run on that partition, from the clean clone
+(``signoff run signoff/fqs_bank.toml --out /var/cache/fqs-clean/signoff_bank
+-j 3``, without the lock, which the clone has no copy of, and without
+``--record``)::
+
+    FAIL  electrical   7 of 13 items passed, 866 s
+            fail slew/func/SS: 2 pins over; worst _30765_/A2 0.4653 ns (at most 0.32), _30772_/A2 0.323 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst _30765_/A2 0.4568 ns (at most 0.32)
+            fail slew/func/FF: 1 pins over; worst _30765_/A2 0.454 ns (at most 0.32)
+    PASS  drc          3 of 3 items passed, 1978 s
+    figures: ... cell_area_um2=3854.9 wire_length_um=2.2274e+05 power_mw=54.369 period_ns=1.176 setup_slack_ns=0.013585 hold_slack_ns=0.008412 ...
+    SIGNOFF FAIL fqs_bank (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every other check passes, routing, LVS, DRC, IR, slack and gatesim among
+them. The two pins are loads of ``net6789``, which in this build runs from
+the slew buffer ``load_slew6789`` (BUFx16f, at x = 2.6 um, y = 3.8 um) to
+seven loads from x = 2.2 to 71.2 um; in the signed-off partition the same
+net has two pins, the buffer at (33.4, 35.4) um beside its one load. So
+this make-built partition is one slew repair short of sign-off, and it is
+not the partition that the signed-off top uses.

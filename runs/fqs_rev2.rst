@@ -268,3 +268,125 @@ The second revision is signed off on these databases, like the first. The
 top's own regions stay under the specification's 50% (pending row
 top_region_utilization), and the whole flow has not been run by one ``make
 signoff`` from an empty folder (pending row clean_signoff_run).
+
+On the first revision after the port swaps
+------------------------------------------
+
+``make rev2`` on build/fqs/6_final.odb after the port swaps (top sign-off's
+ninth run), first with ``REV2_ROUND2=0`` as before, and with the new port
+swap stage (5_7_ports) after the swaps. The cut removed the wires of 476
+nets (265 on moved pins); the repair, the clock tree left as it is
+(5_2_repair.log)::
+
+    eco: routed, ss setup wns 10.8 tns 0.0, hold wns 28.7 tns 0.0 ps
+    eco: repaired, new and changed nets estimated, ss setup wns 25.3 tns 0.0, hold wns 28.7 tns 0.0 ps
+    eco: 102 cells added or resized, 90 more cells
+    eco: 668 nets to route, 668 of them touched by the repair or cut at the edge
+
+The route (12 threads, beside the first revision's sign-off run and a
+partition route) ended clean after 8 iterations in 1 h 23 min::
+
+    iteration   0     1    2    3    4   5   6   7
+    violations  8973  994  642  182  57  10  10  0
+
+The swaps with the SL step, the port swaps and the finish (5_4_swap.log,
+5_7_ports.log, 6_final.log)::
+
+    swap: routed, ss setup wns -49.2 tns -49.2, hold wns 28.8 tns 0.0 ps
+    swap: 2 pins over their slew limit, 1 drivers one step faster, 1 pins over after
+    swap: setup swaps, ss setup wns 2.0 tns 0.0, hold wns 28.8 tns 0.0 ps
+    swap: 6 cells changed flavour, 4 to SL, 2 to L and 0 to R; 145 SL cells of 29298
+    port_swap: before, ss setup wns 2.0 ps, from the inputs 45.8 ps, ff hold wns 8.5 ps, 1 ends under their limit
+    port_swap: 7 cells changed flavour, 5 of them to SL; 0 ends from the inputs still under their limit
+    finish: ss setup wns 2.0 tns 0.0, hold wns 28.8 tns 0.0 ps
+    finish: ff setup wns 214.0 tns 0.0, hold wns 8.5 tns 0.0 ps
+
+Pin comparison PASS (528 west and 103 south pins unchanged, 265 east pins in
+order, moved by exactly 16.200 um); change count 95 of 25,679 (0.4%; added
+90, moved 5). ``make rev2-checks``: regions west 48.4%, spine 42.6%, east
+32.6%; SLVT 0.6% (150 of 25,769).
+
+Its sign-off (``make signoff-rev2 SIGNOFF_JOBS=4``, kept as
+build/signoff/fqs_rev2_p6_ports1) passed every group that had ended,
+frozen (0 changes to ports, logic, clock tree and pin order), slack, clocks,
+routing, LVS, IR and gatesim among them, but failed electrical::
+
+    FAIL  electrical   11 of 13 items passed, 528 s
+            fail slew/func/SS: 1 pins over; worst wire18154/A 0.3247 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst wire18154/A 0.3247 ns (at most 0.32)
+
+and was stopped before DRC and mutants had ended. The pin lies on the net of
+the input port ``bar_bucket[4]``, driven by the SDC's BUFx2 driving cell
+through 112 um of wire (31.2 fF) to its first buffer at (247.5, 112.3) um;
+the first revision has the same wire to its buffer ``wire17594`` at the same
+place and reads it under the limit, so the repair's rebuffering of the net
+left it 4.7 ps over. The swap stage's slew step had nothing to swap there.
+A new stage, eco/slew_swap.tcl (5_8_slew), repeats that step on the drivers
+of pins still over; on this pin it names the port and swaps nothing::
+
+    slew_swap: 1 pins over their slew limit: wire18154/A
+    slew_swap: round 0, 0 drivers one step faster, 1 pins over after
+
+(the line that names the port was added to the script after this run).
+So the second revision's closing round, which repairs slew on the extracted
+wires and routes the nets that it touches, is now on by default
+(``REV2_ROUND2 ?= 1``).
+
+With the closing round (``make rev2``, ``REV2_ROUND2=1``): the swaps before
+the round stay R to L (5_4_swap.log), the round repairs on the route's
+extracted wires at SS, TT and FF (5_5_repair.log; eco/rev2_closing_edits.tcl
+names no edit), and its 10 nets are routed again::
+
+    swap: routed, ss setup wns -48.6 tns -48.6, hold wns 28.8 tns 0.0 ps
+    swap: 2 pins over their slew limit, 0 drivers one step faster, 2 pins over after
+    swap: hold swaps, ss setup wns -12.7 tns -12.7, hold wns 28.8 tns 0.0 ps
+    swap: 4 cells changed flavour, 0 to SL, 4 to L and 0 to R; 141 SL cells of 29298
+    eco2: edited, touched nets estimated, ss setup wns -22.2 tns -22.2, hold wns 28.8 tns 0.0 ps
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 2 nets.
+    eco2: repaired, new and changed nets estimated, ss setup wns 13.6 tns 0.0, hold wns 28.8 tns 0.0 ps
+    eco2: repaired, new and changed nets estimated, ff setup wns 214.0 tns 0.0, hold wns 8.2 tns 0.0 ps
+    eco2: 4 cells added, resized or moved, 1 more cells
+    eco2: 10 nets to route, 10 of them touched by the round
+
+The route (12 threads) ended clean after 5 iterations in 49 min 43 s::
+
+    iteration   0    1  2  3  4
+    violations  115  5  4  2  0
+
+and this time the route cost nothing against the estimate. The swaps with
+the SL step, the port swaps, the slew stage and the finish (5_6_swap.log,
+5_7_ports.log, 5_8_slew.log, 6_final.log)::
+
+    swap: routed, ss setup wns 11.8 tns 0.0, hold wns 28.9 tns 0.0 ps
+    swap: 0 pins over their slew limit, 0 drivers one step faster, 0 pins over after
+    swap: 0 cells changed flavour, 0 to SL, 0 to L and 0 to R; 141 SL cells of 29299
+    port_swap: before, ss setup wns 11.8 ps, from the inputs 45.7 ps, ff hold wns 8.1 ps, 1 ends under their limit
+    port_swap: 7 cells changed flavour, 5 of them to SL; 0 ends from the inputs still under their limit
+    slew_swap: 0 pins over their slew limit:
+    finish: ss setup wns 11.8 tns 0.0, hold wns 28.9 tns 0.0 ps
+    finish: ff setup wns 212.4 tns 0.0, hold wns 8.1 tns 0.0 ps
+
+Pin comparison PASS; change count 97 of 25,679 (0.4%; added 91, moved 6,
+resized 23, 17 of them in place). ``make rev2-checks`` PASS: regions west
+48.4%, spine 42.6%, east 32.6%; SLVT 0.6% (146 of 25,770).
+
+Its sign-off (``make signoff-rev2 SIGNOFF_JOBS=8``, build/signoff/fqs_rev2,
+against build/fqs as the frozen base)::
+
+    PASS  frozen       ports, logic, clock_tree and pin_order: 0 changes each
+    PASS  electrical   0 pins over at every corner (worst 0.287 ns at SS, at most 0.32)
+    PASS  slack        setup +11.8 ps at SS, hold +8.2 ps
+    PASS  clocks       port skew 48.2 ps at SS (bar 58.8 ps); clock slew 57.8 ps at TT at worst, 0 of 5,356 pins over
+    PASS  ir           0.60% on VDD (4.21 mV), 0.60% on VSS (4.23 mV)
+    PASS  drc          3 of 3 items passed, 2575 s
+    PASS  goals        die 519.91 x 223.56 um (116,230 um^2), 0.38% of the top's cells changed, bench rates and latency
+    PASS  lock, placement, size, structure, design, grid, equiv, parasitics, macros, crossings, corners, bench, rtl,
+          coverage, gatesim, routing, lvs, mutants, power (448.93 mW), exceptions, constrained, sdc, levels
+    SIGNOFF PASS fqs_rev2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The second revision is signed off again, on the first revision with the port
+swaps. Its regions stay under the specification's 50% (pending row
+top_region_utilization), flat timing has not been run on it, and the whole
+flow has not been run by one ``make signoff`` from an empty folder (pending
+row clean_signoff_run).

@@ -1,3 +1,74 @@
+Top sign-off, ninth run: the port swaps
+=======================================
+
+``signoff run signoff/fqs.toml --out build/signoff/fqs -j 4 --record`` on
+build/fqs/6_final.odb after the new port swaps (eco/port_swap.tcl, stage
+5_7_ports; runs/fqs_route.rst, "Threshold swaps on the input ports' paths"),
+which changed 25 cells of the eighth run's layout to a faster threshold
+twin and no wire (the eighth run's folder is kept as
+build/signoff/fqs_p6_sl). The verdict::
+
+    PASS  lock, size, placement, design, grid, structure, crossings, equiv, macros
+    PASS  parasitics   3 of 3 items passed, 796 s
+    PASS  electrical   13 of 13 items passed, 796 s
+    PASS  corners      11 of 11 items passed, 800 s
+    PASS  slack        30 of 30 items passed, 802 s
+    PASS  bench, rtl
+    PASS  lvs          7 of 7 items passed, 838 s
+    PASS  routing      6 of 6 items passed, 1002 s
+    PASS  clocks       10 of 10 items passed, 1466 s
+    PASS  exceptions, constrained, sdc
+    PASS  ir           2 of 2 items passed, 1607 s
+    PASS  gatesim      24 of 24 items passed, 1788 s
+    PASS  mutants      2 of 2 items passed, 4091 s
+    PASS  drc          3 of 3 items passed, 6208 s
+            note: the deck ran on 249 of the die's 1242 windows; --seed draws others
+            note: 187067 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  levels, goals
+    SIGNOFF PASS fqs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the eighth run's: setup +10.8 ps
+(``g_lane[2].u_ingress.entry_q[112]`` to
+``g_column[3].u_xbar_column.spine_valid[0]`` at SS), hold +7.9 ps, power
+448.92 mW, wire 701,430 um, 23,841 timed endpoints; port skew 48.1 ps at SS
+(46.0 TT, 44.0 FF), clock slew 55.5 ps at TT, IR 0.60% on VDD (4.21 mV) and
+0.60% on VSS (4.23 mV). The run took longer than the eighth (DRC 6,208 s
+against 3,696 s) since it ran beside the second revision's route and a
+partition route.
+
+The project's own checks on this layout and this run's parasitics (``make
+own-checks``, build/s12/own_checks.out)::
+
+    utilization: region west    48.3% (11512 cells, 1768 of 3658 um2)   limit 50%   pass
+    utilization: region spine   42.1% (8484 cells, 1091 of 2591 um2)    limit 50%   pass
+    utilization: region east    32.5% (9212 cells, 1546 of 4758 um2)    limit 50%   pass
+    slvt: SLVT share 0.0% (0 of 26967)     limit 25%   pass
+    slvt: SLVT share 0.5% (141 of 25679)   limit 25%   pass
+    clock: partition offset func SS   +35.9 ps (partition mean minus top mean)   limit 58.8 ps   pass
+    scan: PASS 2 chains
+    scan: PASS 16 chains
+    four_state: PASS
+    flat: func SS setup worst slack 2.5 ps   limit 0 ps   pass
+    flat: func SS hold worst slack 29.5 ps   limit 0 ps   pass
+    flat: func FF setup worst slack 219.0 ps   limit 0 ps   pass
+    flat: func FF hold worst slack 9.9 ps   limit 0 ps   pass
+    flat: shift SS setup worst slack 4418.5 ps   limit 0 ps   pass
+    flat: shift SS hold worst slack 30.4 ps   limit 0 ps   pass
+    flat: shift FF setup worst slack 4661.5 ps   limit 0 ps   pass
+    flat: shift FF hold worst slack 12.3 ps   limit 0 ps   pass
+    own-checks: PASS
+
+Flat timing across both levels passes in both modes at SS and FF for the
+first time (the eighth run's layout failed functional setup at SS by 20.9
+ps on six paths from the inputs). The margin it leaves at SS is 2.5 ps.
+The clock across levels is +35.9 ps at SS, +17.0 ps at TT and +7.6 ps at FF
+(limit 58.8 ps), and the top holds 141 SL cells (137 before the port swaps).
+The eighth run's text below says that the flat reference register was
+clocked at 607.5 ps "while the top's own registers average 535.2 ps"; those
+two figures are a late arrival and a mean, and the offset between the two
+references is 34.6 ps (runs/fqs_route.rst, threshold swaps on the input
+ports' paths).
+
 Top sign-off, eighth run: the closing round and the SL swaps
 ============================================================
 

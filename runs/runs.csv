@@ -109,3 +109,19 @@ fqs_rev2_final_p6_sl,fqs_rev2,6_final,0.0042,0.000,0.0080,,,,swaps with the SL s
 fqs_checks_p6_sl,fqs,6_final,-0.0209,,0.0099,,,,make own-checks on fqs_signoff_p6_sl: FAIL flat_func_SS only: func SS setup -20.9 ps (scan_in[5] to u_bank2/_39527_/SI; act_valid[1] -11.4 ps) hold +29.5 ps; func FF +219.0 / +9.9 ps; shift SS and FF pass; regions 48.3/42.1/32.5%; SLVT 0.5% top; clock +35.9 ps SS; scan 16+2 chains PASS; four-state PASS
 fqs_rev2_checks_p6_sl,fqs_rev2,6_final,,,,,,,make rev2-checks: PASS: pins; 96 of 25679 cells changed; regions west 48.4% spine 42.6% east 32.6%; SLVT 0.5% (141 of 25770)
 fqs_rev2_signoff_p6_sl,fqs_rev2,signoff,0.004168,0.000,0.00773,,0,,make signoff-rev2 on fqs_rev2_final_p6_sl: SIGNOFF PASS; 30 passed incl. frozen (0 changes to ports logic clock tree pin order) drc lvs routing ir (0.60%/0.60%) clocks (port skew 47.7 ps SS; clock slew 58.0 ps TT) goals (die 519.91 x 223.56 um; 0.37% of cells changed); power 448.94 mW
+fqs_flat_mean_p6_sl,fqs,6_final,,,,,,,probe of the flat session on sign-off's eighth run (build/s12/flat_mean.tcl): the port budgets' reference counts 5356 top registers (mean 535.2 ps SS) and 36792 partition registers (571.1 ps); flat mean 566.6 ps; reference late arrival 607.5 ps flat against 572.9 ps at the top: 34.6 ps; scan_in[5] into u_bank2 reads +56.0 ps at the top on the view and -20.9 ps flat
+fqs_ports_p6_sl,fqs,5_7_ports,0.0108,0.000,0.0085,,,,eco/port_swap.tcl on the SL swaps (TOP_PORT_SETUP_MARGIN 38 and TOP_PORT_PARTITION_MARGIN 80 over the 5 ps swap margin): 6 ends from the inputs under their limits -> 0; 25 cells one step faster (4 to SL); worst input path +23.1 -> +47.1 ps SS; hold +8.5 ps FF unchanged
+fqs_final_p6_ports,fqs,6_final,0.0108,0.000,0.0085,,,,finish after the port swaps: setup +10.8 ps SS; hold +28.7 ps SS and +8.5 ps FF; flat probe on its netlist with the eighth run's parasitics: func SS +2.5 / +29.5 ps; func FF +219.0 / +9.9 ps; shift SS +4418.5 / +30.4 ps; shift FF +4661.5 / +12.3 ps
+fqs_signoff_p6_ports,fqs,signoff,0.010789,0.000,0.007899,,0,,signoff run signoff/fqs.toml (ninth run; -j 4) on the first revision after the port swaps: SIGNOFF PASS; 29 passed incl. drc lvs routing ir (0.60%/0.60%) clocks (port skew 48.1 ps SS; clock slew 55.5 ps TT) electrical slack mutants; power 448.92 mW; wire 701430 um
+fqs_rev2_repair_p6_ports,fqs_rev2,5_2_repair,0.0253,0.000,0.0287,,,,make rev2 on fqs_final_p6_ports: cede and repair (ECO_CLOCK_REPAIR=0): 102 cells added or resized; 668 nets to route
+fqs_rev2_route_p6_ports,fqs_rev2,5_3_route,,,,,0,,detailed route at 12 threads: 8973 994 642 182 57 10 10 0 after iterations 0 to 7; 0 router violations; 1 h 23 min (run beside a sign-off run and a partition route)
+fqs_rev2_final_p6_ports,fqs_rev2,6_final,0.0020,0.000,0.0085,,,,swaps with the SL step: -49.2 ps SS routed to +2.0 ps (6 cells; 145 SL cells); port swaps 7 cells (5 to SL) for 1 end; hold +8.5 ps FF; pins PASS; 95 of 25679 cells changed (0.4%)
+fqs_checks_p6_ports,fqs,6_final,0.0025,,0.0099,,,,make own-checks on sign-off ninth run: PASS; flat func SS +2.5 / +29.5 ps; func FF +219.0 / +9.9 ps; shift SS +4418.5 / +30.4 ps; shift FF +4661.5 / +12.3 ps; regions 48.3/42.1/32.5%; SLVT 0.5% top (141); clock across levels +35.9 ps SS; scan 16+2 chains; four-state
+fqs_rev2_signoff_p6_ports1,fqs_rev2,signoff,0.002,0.000,,,,,make signoff-rev2 SIGNOFF_JOBS=4 on fqs_rev2_final_p6_ports (build/signoff/fqs_rev2_p6_ports1): electrical FAIL (1 pin over its slew limit at SS: wire18154/A 324.7 ps against 320 on the 112 um wire from input port bar_bucket[4]); frozen slack clocks routing lvs ir gatesim pass; stopped before drc and mutants
+fqs_rev2_slew_p6_ports1,fqs_rev2,5_8_slew,0.0020,0.000,0.0085,,,,eco/slew_swap.tcl on fqs_rev2_final_p6_ports: 1 pin over its slew limit; no cell driver to swap (input port bar_bucket[4]); 0 cells changed; the rev2 closing round turned on (REV2_ROUND2=1)
+fqs_rev2_eco2_p6_ports,fqs_rev2,5_5_repair,0.0136,0.000,0.0082,,,,make rev2 with REV2_ROUND2=1 on fqs_final_p6_ports: R-to-L swaps -48.6 -> -12.7 ps SS (4 cells); closing round repair at SS TT FF: 2 slew violations (1 buffer in 2 nets incl. the bar_bucket[4] port net) and 3 resized; 10 nets to route
+fqs_rev2_eco2_route_p6_ports,fqs_rev2,5_5_eco,,,,,0,,closing round's route at 12 threads: 115 5 4 2 0; 49 min 43 s
+fqs_rev2_final_p6_eco2,fqs_rev2,6_final,0.0118,0.000,0.0081,,,,swaps after the round (0 cells); port swaps 7 cells (5 to SL); slew stage 0 pins; finish +11.8 ps SS and +8.1 ps FF hold; pins PASS; 97 of 25679 cells changed (0.4%); regions 48.4/42.6/32.6%; SLVT 0.6% (146 of 25770)
+fqs_bank_clean_s7,fqs_bank,6_final,0.0132,,0.0084,,0,,make signoff THREADS=4 from an empty folder on a clean clone of 97321bd (stopped at the top's tree after 4 h 11 min): partition synthesis to placement byte-identical to the signed-off run; tree differs at optimize_mirroring (12211 against 12212 cells mirrored); global-route repair -36.3 ps; route 0 after 15 iterations (1 h 56 min); ECO stage 61 cells, route 1403 151 110 0; finish +13.2 ps SS setup, +8.4 ps FF hold
+fqs_bank_cts_nomirror_probe,fqs_bank,5_1_cts,,,,,,,probe: the partition's tree stage without optimize_mirroring run twice side by side from the signed-off 4_place.odb (4 threads each): the two 5_1_cts.odb byte-identical
+fqs_rev2_signoff_p6_eco2,fqs_rev2,signoff,0.011809,0.000,0.008181,,0,,make signoff-rev2 SIGNOFF_JOBS=8 on fqs_rev2_final_p6_eco2: SIGNOFF PASS; 30 passed incl. frozen (0 changes) electrical (0 slew pins) drc lvs routing ir (0.60%/0.60%) clocks (port skew 48.2 ps SS; clock slew 57.8 ps TT) goals (die 519.91 x 223.56 um; 0.38% changed); power 448.93 mW
