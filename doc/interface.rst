@@ -22,7 +22,7 @@ west          ``act_data``     in     512    lane ``i`` at bits ``64i+63:64i``
 west          ``act_ready``    out    8      lane ``i`` takes the word offered (registered)
 east          ``disp_valid``   out    4      lane ``j`` carries a dispatched word
 east          ``disp_data``    out    256    lane ``j`` at bits ``64j+63:64j``
-east          ``disp_credit``  in     4      one pulse returns one credit to lane ``j``
+east          ``disp_credit``  in     4      one credit to lane ``j`` per cycle high
 east          ``disp_live``    out    1      the dispatch side is out of reset and cleared
 south         ``bar_req``      out    1      the current bucket is drained here
 south         ``bar_next``     out    32     lowest bucket holding work, all ones when none
@@ -56,7 +56,8 @@ Bits     Field         Meaning
 The vertex is owned by bank ``vertex[2:0]``, at index ``vertex[15:3]`` inside
 that bank.
 
-A word of type 0 is an activation on any lane. A word of type 1 on lane 0 is a
+A word offered stays offered, unchanged, until it is taken. A word of type 0
+is an activation on any lane. A word of type 1 on lane 0 is a
 configuration word. A word of type 1 on lanes 1 to 7, and a word of type 2 or
 3 on any lane, is accepted and discarded. It has no other effect.
 
@@ -98,7 +99,8 @@ configuration, and every activation accepted later under the new one.
   for dispatch is still dispatched. Work accepted before the clear and not yet
   dispatched may be dispatched or discarded, depending on timing. A clear does
   not change shift, B, the dispatch credits or ``disp_live``.
-- An op of 3 to 15 applies at once and has no effect.
+- An op of 3 to 15 has no effect. It applies as soon as lane 0's earlier
+  words have left the lane.
 
 A set-shift or set-start-bucket word that waits for held work is not itself
 work: it does not hold ``bar_req`` low, and neither does a word offered on a
@@ -133,7 +135,9 @@ queued in a lower bucket        dropped (merged)     dropped (merged)
 ==============================  ===================  ==========================
 
 "Kept" means that the activation is written to the ring of its bucket. An
-entry already in a ring for that vertex then becomes stale. When the near
+entry already in a ring for that vertex is then superseded, and is discarded
+as stale when it retires, except in the cases given at the end of "Where
+requests meet". When the near
 ring of the bucket is full (48 entries), the activation is kept in the far
 ring instead and the state becomes far-pending.
 
@@ -156,8 +160,8 @@ can be lower than the lowest live far work.
 Every TAS of a new activation reserves a far-ring place when it enters the
 state pipeline, whether or not it will need one, so that no entry finds the
 far ring full later. A bank whose far ring, counting these reservations, is
-full holds its input. Such a bank is "held". The crossbar then stops sending it
-work, and lanes whose oldest word targets it stop accepting. A held bank is
+full holds its input. Such a bank is "held". The crossbar then stops sending
+it work, and lanes whose oldest word targets it stop accepting. A held bank is
 released only after its far ring has room, as described under "Barrier".
 
 Dispatch order: every dispatch of bucket b happens before any dispatch of a
@@ -198,10 +202,10 @@ bucket whose ring holds an entry (stale entries included) in any bank, or the
 lowest far bucket of any bank. It is all ones when the block holds no entry.
 While ``bar_req`` is high, ``bar_next`` never falls, but it can rise when a
 far pass discards stale entries. ``bar_empty`` is high when every ring is
-empty (stale entries count as held) and nothing is in flight between the
-west edge and the dispatch register. Words offered but not yet accepted do
-not count. Since all ones is also a legal bucket, ``bar_empty`` tells the two
-apart.
+empty (stale entries count as held) and nothing is in flight between the west
+edge and the dispatch register or waiting for a dispatch credit. Words offered
+but not yet accepted do not count. Since all ones is also a legal bucket,
+``bar_empty`` tells the two apart.
 
 ``bar_ack`` is taken in every cycle outside reset. The barrier may raise it
 only when ``bar_req`` of every scheduler was high in the previous cycle, with
@@ -230,11 +234,11 @@ been applied in the bank. The held activation is placed with the new B.
 Dispatch credits
 ----------------
 
-Each dispatch lane has a credit counter of 4 bits (at most 15 credits). A
-lane sends a word, with ``disp_valid`` high for one cycle, only while its
-counter is above zero, and each word takes one credit. A ``disp_credit``
-pulse adds one credit. The receiver must never hold more than 15 credits
-outstanding on one lane.
+Each dispatch lane has a credit counter of 4 bits (at most 15 credits). A lane
+sends a word, with ``disp_valid`` high for one cycle, only while its counter
+is above zero, and each word takes one credit. Each cycle in which
+``disp_credit[j]`` is high adds one credit to lane ``j``. The receiver must
+never hold more than 15 credits outstanding on one lane.
 
 The counters are zero, and held at zero, while ``disp_live`` is low, so a
 credit pulse in a cycle in which ``disp_live`` is low is ignored. Whenever the
@@ -255,11 +259,11 @@ flip-flops. ``rst_n`` must stay low for at least 8 rising edges of ``clk``,
 with ``clk`` running.
 
 In the second or third cycle after ``rst_n`` falls, ``act_ready``,
-``disp_valid``, ``disp_live``, ``bar_req`` and ``bar_empty`` fall together, on a
-clock edge, and they stay low. The logic behind them enters reset two cycles
-later, so a transfer that completed before they fell has either been taken
-in by the logic or belongs to work that the reset discards. No port accepts
-a transfer while the logic behind it is in reset, and a ``bar_ack`` in these
+``disp_valid``, ``disp_live``, ``bar_req`` and ``bar_empty`` fall together, on
+a clock edge, and they stay low. The logic behind them enters reset two cycles
+later, so a transfer that completed before they fell has either been taken in
+by the logic or belongs to work that the reset discards. No port accepts a
+transfer while the logic behind it is in reset, and a ``bar_ack`` in these
 cycles is ignored.
 
 All state and ring contents are lost. After ``rst_n`` rises, every bank
@@ -293,19 +297,24 @@ one dispatch lane, several banks ready    round robin; order inside a bucket is 
 configuration word among activations      see "Configuration word"
 ``bar_ack`` among acceptances              old or new B; see "Barrier"
 ``bar_ack`` and a held input's release     release placed with the new B
+set-start-bucket word and ``bar_ack``      a start bucket is written only while the barrier
+                                           raises no ``bar_ack``; otherwise B may end with
+                                           either value
 ``disp_credit`` while ``disp_live`` low     ignored
 reset during a transfer                   see "Reset"
 ========================================  ==================================================
 
-The 4-bit state cannot tell a superseded far entry from a live one. When a
-vertex leaves idle again while a superseded far entry of it is still in the
-far ring, that entry is treated as live when it recirculates, so the vertex
-can be dispatched with the older entry's distance and tag, in the older
-entry's bucket, and the later activation is then discarded as stale. In
-every case each dispatch carries an activation accepted for that vertex, the
-vertex is dispatched exactly once each time it leaves idle, and the dispatch
-comes in a bucket no higher than that of the activation that made it leave
-idle.
+The 4-bit state cannot tell a superseded entry, near or far, from a live one.
+When a vertex is queued again in a bucket whose ring still holds an older
+entry of it, the older entry is dispatched, with its own distance and tag, and
+the later one is discarded. When a vertex leaves idle again while a superseded
+far entry of it is still in the far ring, that entry is treated as live when
+it recirculates, so the vertex can be dispatched with the older entry's
+distance and tag, in the older entry's bucket, and the later activation is
+then discarded as stale. In every case each dispatch carries an activation
+accepted for that vertex, the vertex is dispatched exactly once each time it
+leaves idle, and the dispatch comes in a bucket no higher than that of the
+activation that made it leave idle.
 
 Performance
 -----------

@@ -214,16 +214,19 @@ Reset and clearing
 ``scan_mode`` bypasses. Its output is the port reset: it forces
 ``act_ready``, ``disp_valid``, ``disp_live``, ``bar_req`` and ``bar_empty`` low
 through gates after their flip-flops, so these ports change only on clock
-edges. Two more registered stages give the internal reset, and two
-registered distribution stages carry it to every unit of the top and to each
-partition's ``rst_n``. So the logic enters reset two cycles after the ports
+edges. One more register (``stage_q``) and the distribution register
+(``unit_rst_n``) follow the synchronizer. Every unit of the top and each
+partition's ``rst_n`` take ``unit_rst_n`` directly, and the layout adds no
+register on the way. So the logic enters reset two cycles after the ports
 fell, and every unit and partition leaves reset in the same cycle. No
 flip-flop has an asynchronous reset.
 
-The synchronizer takes at most three edges to show a fall of ``rst_n``, the
-internal reset two more, and distribution two more. A low time of 8 cycles
-therefore reaches every flip-flop with at least one cycle of synchronous
-reset.
+The synchronizer takes at most three edges to show a fall of ``rst_n``, and
+the two registers after it two more, so reset reaches every flip-flop at most
+five edges after the fall. Each flip-flop then sees reset for about as many
+cycles as ``rst_n`` is low, one more or less for the synchronizer. The
+minimum low time of 8 cycles therefore gives every flip-flop at least seven
+cycles of synchronous reset.
 
 When reset ends, every bank writes zeros to the 128 words of its four state
 macros in parallel and clears its ring pointers, counts and head buffers.
