@@ -30,6 +30,14 @@ module fqs_config (
   // register of banks_clearing in the advance controller.
   localparam logic [2:0] CLEAR_SETTLE = 3'd6;
 
+  // empty and drained reach this unit through the advance controller's
+  // gathering register and one more register that needs two cycles in a
+  // row, so they show an activation accepted in cycle t from cycle t+3 on.
+  // A word taken in cycle t enters WAIT in cycle t+1; ops 0 to 2 are judged
+  // from cycle t+3, when the status covers every activation accepted in or
+  // before cycle t.
+  localparam logic [1:0] JUDGE_DELAY = 2'd2;
+
   typedef enum logic [1:0] {
     IDLE,
     WAIT,
@@ -39,10 +47,14 @@ module fqs_config (
   state_t      state_q;
   state_t      state_next;
   logic [2:0]  settle_q;
+  logic [1:0]  judge_q;
+  logic        judged;
   logic        shift_load;
   logic        clear_fire;
   logic        start_request;
   logic        clear_pending_q;
+
+  assign judged = judge_q == 2'd0;
 
   always_comb begin
     state_next = state_q;
@@ -60,7 +72,7 @@ module fqs_config (
         if (head_config) begin
           case (head_op)
             OP_SHIFT: begin
-              if (empty) begin
+              if (judged && empty) begin
                 shift_load = 1'b1;
                 config_pop = 1'b1;
                 state_next = IDLE;
@@ -70,12 +82,12 @@ module fqs_config (
               if (start_done) begin
                 config_pop = 1'b1;
                 state_next = IDLE;
-              end else if (empty) begin
+              end else if (judged && empty) begin
                 start_request = 1'b1;
               end
             end
             OP_CLEAR: begin
-              if (drained) begin
+              if (judged && drained) begin
                 clear_fire = 1'b1;
                 config_pop = 1'b1;
                 state_next = CLEAR;
@@ -102,6 +114,7 @@ module fqs_config (
     if (!rst_n) begin
       state_q <= IDLE;
       settle_q <= 3'd0;
+      judge_q <= 2'd0;
       cfg_shift <= 5'd0;
       clear_start <= 1'b0;
       start_valid <= 1'b0;
@@ -111,6 +124,11 @@ module fqs_config (
         settle_q <= CLEAR_SETTLE;
       end else if (settle_q != 3'd0) begin
         settle_q <= settle_q - 3'd1;
+      end
+      if (config_accept) begin
+        judge_q <= JUDGE_DELAY;
+      end else if (judge_q != 2'd0) begin
+        judge_q <= judge_q - 2'd1;
       end
       if (shift_load) begin
         cfg_shift <= head_value[4:0];

@@ -1547,6 +1547,158 @@ module fqs_tb;
     end
   endtask
 
+  // activations on lanes 1 to 7 taken a set number of cycles before a configuration word
+  function automatic int accepted_at(logic [63:0] word);
+    int at;
+    at = -1;
+    foreach (recs[i])
+      if (recs[i].word == word && recs[i].epoch == epoch)
+        at = recs[i].cyc;
+    return at;
+  endfunction
+
+  // idle block with the given shift and current bucket, every credit back with the block
+  task automatic start_idle(logic [4:0] shift, logic [31:0] b, string where);
+    int start;
+    configure(4'd0, 32'(shift));
+    configure(4'd1, b);
+    wait_req(4);
+    check_next(ALL_ONES, 1'b1, where);
+    compare_dispatches(where);
+    start = cyc;
+    for (int j = 0; j < 4; j++)
+      while (dut_credit[j] != rx_entries) begin
+        if (cyc - start > 40)
+          fail($sformatf("%s: dispatch lane %0d holds %0d of %0d credits while idle", where, j, dut_credit[j], rx_entries));
+        tick();
+      end
+    if (model_shift != shift || model_b != b)
+      fail($sformatf("bench: %s: shift %0d and bucket %h not set", where, model_shift, model_b));
+  endtask
+
+  // lanes 1 to 7 take their words exactly gap cycles before lane 0 takes the configuration word
+  task automatic offer_before_config(int gap, logic [3:0] op, logic [31:0] value, logic [63:0] words[8], string where);
+    int count;
+    int start;
+    if (!lanes_empty() || cfg_pending || s_act_ready !== 8'hff)
+      fail($sformatf("bench: %s: lanes not open before the activations (act_ready %b)", where, s_act_ready));
+    count = cfg_count;
+    for (int lane = 1; lane < 8; lane++)
+      push(lane, words[lane]);
+    tick(gap);
+    push(0, cfg_word(op, value));
+    start = cyc;
+    while (cfg_count == count) begin
+      if (cyc - start > 20)
+        fail($sformatf("%s: the configuration word was not taken", where));
+      tick();
+    end
+    wait_accepted(40);
+    for (int lane = 1; lane < 8; lane++)
+      if (accepted_at(words[lane]) != cfg_cycle - gap)
+        fail($sformatf("bench: %s: lane %0d took its activation in cycle %0d and lane 0 the configuration word in cycle %0d, not %0d cycles apart",
+                       where, lane, accepted_at(words[lane]), cfg_cycle, gap));
+    $display("config: %s, activations taken in cycle %0d, configuration word in cycle %0d", where, cfg_cycle - gap, cfg_cycle);
+  endtask
+
+  task automatic wait_applied(int limit, string where);
+    int start;
+    start = cyc;
+    while (cfg_pending) begin
+      if (cyc - start > limit)
+        fail($sformatf("%s: the configuration word of cycle %0d was not applied within %0d cycles", where, cfg_cycle, limit));
+      tick();
+    end
+    tick();
+  endtask
+
+  task automatic config_with_activations();
+    logic [3:0] ops[4] = '{4'd0, 4'd1, 4'd2, 4'd5};
+    logic [15:0] clear_vertex[8] = '{16'd0, 16'd25, 16'd2, 16'd515, 16'd532, 16'd541, 16'd518, 16'd535};
+    bar_mode = BAR_OFF;
+    foreach (ops[n])
+      for (int gap = 0; gap < 4; gap++) begin
+        logic [63:0] words[8];
+        logic [63:0] again[8];
+        logic [13:0] tag;
+        string where;
+        where = $sformatf("op %0d, activations %0d cycles before it", ops[n], gap);
+        tag = 14'(ops[n] * 256 + gap * 16);
+        case (ops[n])
+
+          // placed under shift 0 in buckets 2 to 8, then shift 3 once they have left
+          4'd0: begin
+            logic [63:0] probe;
+            start_idle(5'd0, 32'd0, where);
+            for (int lane = 1; lane < 8; lane++) begin
+              words[lane] = act_word(vtx(lane, 3000 + gap * 8 + lane), 32'(1 + lane), tag + 14'(lane));
+              plan(words[lane], 32'(1 + lane));
+            end
+            offer_before_config(gap, 4'd0, 32'd3, words, where);
+            run_plan(where);
+            wait_applied(200, where);
+            if (model_shift != 5'd3)
+              fail($sformatf("%s: shift not applied", where));
+            probe = act_word(vtx(1, 3100 + gap), ((model_b + 1) << 3) | 32'd5, tag + 14'h8);
+            push(1, probe);
+            plan(probe, model_b + 1);
+            run_plan({where, ", later activation under shift 3"});
+          end
+
+          // placed in buckets 14 to 20 under B 12, then B 32 once they have left
+          4'd1: begin
+            logic [63:0] above, below;
+            start_idle(5'd0, 32'd12, where);
+            for (int lane = 1; lane < 8; lane++) begin
+              words[lane] = act_word(vtx(lane, 3200 + gap * 8 + lane), 32'(13 + lane), tag + 14'(lane));
+              plan(words[lane], 32'(13 + lane));
+            end
+            offer_before_config(gap, 4'd1, 32'd32, words, where);
+            run_plan(where);
+            wait_applied(200, where);
+            if (model_b != 32'd32)
+              fail($sformatf("%s: start bucket not applied (B %h)", where, model_b));
+            above = act_word(vtx(1, 3300 + gap), 32'd33, tag + 14'h8);
+            below = act_word(vtx(2, 3300 + gap), 32'd5, tag + 14'h9);
+            push(1, above);
+            push(2, below);
+            plan(above, 32'd33);
+            plan(below, 32'd32);
+            run_plan({where, ", later activations under B 32"});
+          end
+
+          // the clear empties the bucket-3 entries, so the bucket-5 ones find their vertices idle
+          4'd2: begin
+            start_idle(5'd0, 32'd0, where);
+            for (int lane = 1; lane < 8; lane++)
+              words[lane] = act_word(clear_vertex[lane], 32'd3, tag + 14'(lane));
+            offer_before_config(gap, 4'd2, 32'd0, words, where);
+            wait_applied(400, where);
+            for (int lane = 1; lane < 8; lane++) begin
+              again[lane] = act_word(clear_vertex[lane], 32'd5, tag + 14'(8 + lane));
+              push(lane, again[lane]);
+              plan(again[lane], 32'd5);
+            end
+            run_plan(where);
+          end
+
+          // no effect: applied at once, work dispatched in buckets 40 to 46
+          default: begin
+            start_idle(5'd0, 32'd40, where);
+            for (int lane = 1; lane < 8; lane++) begin
+              words[lane] = act_word(vtx(lane, 3400 + gap * 8 + lane), 32'(39 + lane), tag + 14'(lane));
+              plan(words[lane], 32'(39 + lane));
+            end
+            offer_before_config(gap, ops[n], rnd(), words, where);
+            wait_applied(40, where);
+            run_plan(where);
+            if (model_shift != 5'd0 || model_b != 32'd46)
+              fail($sformatf("%s: shift %0d and B %h after a word of no effect", where, model_shift, model_b));
+          end
+        endcase
+      end
+  endtask
+
   // -------------------------------------------------------------------------------------------
   // configuration words among traffic
   task automatic test_config();
@@ -1682,6 +1834,8 @@ module fqs_tb;
       end
       run_plan("far entries after a clear");
     end
+
+    config_with_activations();
   endtask
 
   // -------------------------------------------------------------------------------------------
