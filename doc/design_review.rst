@@ -395,3 +395,17 @@ Faults that a run found after the reviews, with what now covers them.
        are built again by one make and signed off.
      - runs/fqs_bank_signoff.rst, fifth and seventh runs; pending rows
        bank_clean_rebuild and clean_signoff_run
+   * - F8
+     - A configuration word on lane 0 judged the block's status from the
+       cycle after it was taken, while that status showed the lanes two
+       cycles late. Activations accepted on lanes 1 to 7 in the word's own
+       cycle or the cycle before were missed: a set shift or set start
+       bucket applied before they were placed, and a clear fired before
+       they reached their banks, so they survived it.
+     - serious
+     - Changed in the RTL: ``fqs_config`` judges ops 0 to 2 from the third
+       cycle after the word is taken (commit fde3356). Open until the top
+       is laid out again from that RTL and signed off (pending row
+       rtl_after_layout).
+     - ``+test=config`` (activations 0 to 3 cycles before a word of each
+       op, dispatches checked bucket by bucket)
