@@ -55,23 +55,28 @@ report_corners "route: design rules repaired"
 
 # timing repair on the global routes
 # The hold margin is smaller than at the tree, since these parasitics follow the routes, and hold
-# repair may again take the HB delay cells.
+# repair may again take the HB delay cells. On global-route parasitics repair_timing runs an incremental
+# global route of its own, so it is not wrapped in another: nested inside global_route -start_incremental,
+# its first move stopped with GRT-0228 (an edge usage of 65534, an unsigned underflow) on the release
+# build's first revision (runs/fqs_route.rst).
 # With GRT_REPAIR_PARASITICS=placement the timing repair reads placement estimates at the wire
-# resistance and capacitance of GRT_REPAIR_WIRE_RC instead of the global routes: the installed release's
-# incremental global route inside repair_timing stopped once with GRT-0228 (an edge usage of 65534, an
-# unsigned underflow) on the release build's first revision (runs/fqs_route.rst), and the make then runs
-# this stage again in that form.
-if {[info exists ::env(GRT_REPAIR_PARASITICS)] && $::env(GRT_REPAIR_PARASITICS) eq "placement"} {
+# resistance and capacitance of GRT_REPAIR_WIRE_RC instead, inside an incremental route that takes its
+# changes; the make runs this stage again in that form when the first run stops with GRT-0228 or GRT-0229.
+set placement_repair [expr {[info exists ::env(GRT_REPAIR_PARASITICS)] && $::env(GRT_REPAIR_PARASITICS) eq "placement"}]
+if {$placement_repair} {
     set_wire_rc -signal -resistance [lindex $::env(GRT_REPAIR_WIRE_RC) 0] -capacitance [lindex $::env(GRT_REPAIR_WIRE_RC) 1]
     estimate_parasitics -placement
     report_corners "route: placement estimates at the repair's wire RC"
+    global_route -start_incremental
 }
-global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_dont_use $delay_cells
+if {!$placement_repair} {
+    global_route -start_incremental
+}
 detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $report_folder/congestion_repaired.rpt
 check_placement -verbose
