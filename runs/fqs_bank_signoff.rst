@@ -516,3 +516,26 @@ Sign-off of that partition, run beside the top's stages as a probe
 
 The lock check passed (the clone sits beside the locked limits), and
 electrical passed on all 13 items, where the seventh run failed.
+
+Ninth run: the partition built by make on a new machine
+-------------------------------------------------------
+
+The partition was built again by ``make bank-final`` (THREADS=8, the
+route at its pinned 12 threads) from an empty build folder on a new
+machine, at commit 2d4d869 (its RTL and flow are those of the eighth run),
+in 1 h 27 min from synthesis to GDS. Every stage reported what the eighth
+run's did: route 0 violations, ECO first pass with 9 pins over the slew
+limit, one far-load repeater (``farload_5_3_eco_0`` on ``net6716``), 66
+cells, the same pin without an access point (net4435) routed again, 0
+violations; second pass with nothing to repair; finish +14.6 ps setup at
+SS and +9.3 ps hold at FF.
+
+Sign-off, with ``--record`` (``signoff run signoff/fqs_bank.toml --out
+build/signoff/fqs_bank -j 4 --record``, 24 min)::
+
+    SIGNOFF PASS fqs_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=22367 ... cell_area_um2=3847.9 wire_length_um=2.2255e+05 power_mw=54.342 period_ns=1.176 setup_slack_ns=0.014228 hold_slack_ns=0.009278 ...
+
+runs/signoff.csv now holds this partition's figures. The top that the
+earlier sign-offs name was built on the sixth run's partition; the top
+laid out from the RTL of commit fde3356 reads this one.

@@ -18,18 +18,18 @@ fqs,wire_length_um,701425
 fqs_bank,bench_activations_per_cycle,4
 fqs_bank,bench_dispatches_per_cycle,4
 fqs_bank,bench_empty_bucket_latency_cycles,11
-fqs_bank,cell_area_um2,3857.8
+fqs_bank,cell_area_um2,3847.9
 fqs_bank,core_area_um2,11922.9
 fqs_bank,die_area_um2,12400.2
 fqs_bank,excepted_endpoints,0
 fqs_bank,exceptions,2
-fqs_bank,hold_slack_ns,0.009895
+fqs_bank,hold_slack_ns,0.009278
 fqs_bank,period_ns,1.176
-fqs_bank,power_mw,54.3577
-fqs_bank,setup_slack_ns,0.007765
+fqs_bank,power_mw,54.3422
+fqs_bank,setup_slack_ns,0.014228
 fqs_bank,synth_cells,22367
 fqs_bank,timed_endpoints,20350
-fqs_bank,wire_length_um,222097
+fqs_bank,wire_length_um,222548
 fqs_rev2,bench_activations_per_cycle,4
 fqs_rev2,bench_dispatches_per_cycle,4
 fqs_rev2,bench_empty_bucket_latency_cycles,11
