@@ -130,7 +130,7 @@ own clean rebuild still differs from its signed-off run (pending row
 bank_clean_rebuild).
 
 Top sign-off, seventh run: timing groups on the written TT view
-==============================================================
+===============================================================
 
 ``signoff run signoff/fqs.toml --only timing --out build/signoff/fqs -j 12``
 on build/fqs/6_final.odb written again from the ECO stage's swapped layout
