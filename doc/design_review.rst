@@ -393,8 +393,9 @@ Faults that a run found after the reviews, with what now covers them.
        from the same commit wrote the same bytes from synthesis to global
        route; the routed stages were not run twice. Open until both levels
        are built again by one make and signed off.
-     - runs/fqs_bank_signoff.rst, fifth and seventh runs; pending rows
-       bank_clean_rebuild and clean_signoff_run
+     - runs/fqs_bank_signoff.rst, fifth, seventh and ninth runs (the
+       partition rebuilt by make on a new machine and signed off); pending
+       row clean_signoff_run
    * - F8
      - A configuration word on lane 0 judged the block's status from the
        cycle after it was taken, while that status showed the lanes two

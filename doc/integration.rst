@@ -10,12 +10,15 @@ same timing constraints. This note gives what chip integration needs to place,
 connect, time and check the block. The behaviour at the ports is given in the
 interface specification.
 
-The figures below come from the runs named beside them: the first
+The figures below come from the runs named beside them, on the RTL before
+commit fde3356, which changed when a configuration word is applied (the
+interface, pins, constraints and timing budgets are the same). The first
 revision is the sixth pass after its ECO stage, closing round, threshold
-swaps and port swaps, signed off on the layouts in the build folder (SIGNOFF
-PASS, top sign-off's ninth run), and the second revision is built from it by
-``make rev2`` and signed off on the same terms (SIGNOFF PASS,
-runs/fqs_rev2.rst).
+swaps and port swaps (SIGNOFF PASS, top sign-off's ninth run), and the
+second revision is built from it by ``make rev2`` (SIGNOFF PASS,
+runs/fqs_rev2.rst). Neither revision has been laid out from the RTL of
+commit fde3356 yet, so the hand-off views of the current RTL are still to
+come, and their figures will replace these.
 
 Revisions
 ---------
@@ -249,13 +252,13 @@ partition's views, and of the models built on them, is an estimate.
 Open items
 ----------
 
-- The first revision's top level passes sign-off (ninth run, 29 checks)
-  and the partition passes its own (sixth run), each on the layouts that
-  the flow's stages made one at a time in the build folder. The release
-  asks for one ``make signoff`` from an empty build folder, which has not
-  been run: it takes longer than one working session, and the partition
-  rebuilt from an empty folder has not reproduced its signed-off run. The
-  second revision passes its own sign-off (30 checks) on the same terms.
+- Neither revision is laid out from the current RTL (commit fde3356). The
+  signed-off layouts of the RTL before it (first revision: ninth sign-off
+  run, 29 checks; second revision: 30 checks) were made by the flow's
+  stages one at a time in a build folder, and no ``make signoff`` from an
+  empty build folder has been completed. The partition, whose RTL did not
+  change, is rebuilt by make from an empty folder and signed off
+  (partition sign-off, ninth run).
 - Flat timing across both levels (the project's own check) passes on the
   first revision with +2.5 ps of setup at SS, on a path from ``scan_in[11]``
   into a partition; it has not been run on the second revision.
