@@ -130,3 +130,4 @@ fqs_grt_release_r1,fqs,5_1_grt,-0.3528,-54.669,-0.0233,371,,,release build (clea
 fqs_grt_release_r2,fqs,5_1_grt,-0.2661,-43.092,0.0079,371,,,release build on f0a0f60: the repair stopped again with GRT-0228 at the same move; fallback timing repair on placement estimates at M3/M2 RC (-45.8 ps before repair on those estimates) left -266.1 ps SS on the global routes; build stopped before the detailed route
 fqs_bank_newmachine_r9,fqs_bank,signoff,0.014228,,0.009278,,0,,make bank-final THREADS=8 from an empty build folder on a new machine (commit 2d4d869; partition RTL and flow as in the eighth run): same stage results as the eighth run (route 0; ECO one far-load repeater 66 cells; finish +14.6/+9.3 ps); signoff --record: SIGNOFF PASS 28 checks
 fqs_grt_p7,fqs,5_1_grt,-0.0032,-0.0032,0.0128,209,,,seventh pass (RTL of fde3356; flow of 8ff8908 with the unwrapped repair_timing of e6b26fa; new machine): tree partitions 15.6 ps after the top mean after one root lag buffer; global route overflow 209, 804024 um, -181.7 ps SS before repair; after repair -3.2 ps SS (1 end), +12.8 ps FF hold; no GRT-0228
+fqs_route_p7,fqs,5_2_route,,,,,0,,seventh pass detailed route at 12 threads: 0 violations after 8 iterations (16961 4454 4354 233 33 2 2 0) in 1 h 08 min (sixth pass 44 iterations 3 h 25 min); 709960 um; 414432 vias

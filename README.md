@@ -27,8 +27,8 @@ and signed off (SIGNOFF PASS, runs/fqs_bank_signoff.rst, ninth run).
 
 The top has no layout from that RTL yet. Its seventh pass (runs/fqs_route.rst)
 reached the global-route repair with 209 of overflow and -3.2 ps of setup
-at SS on one endpoint, and its detailed route was started on that
-database; the ECO stage, swaps, finish, second revision, sign-off and own
+at SS on one endpoint, and its detailed route ended with no router
+violation after 8 iterations (1 h 08 min at 12 threads); the ECO stage, swaps, finish, second revision, sign-off and own
 checks on it have not been run. The signed-off layouts of both revisions
 (sixth pass, sign-off's ninth run, and runs/fqs_rev2.rst) were built from
 the RTL before commit fde3356, stage by stage in a build folder that no
@@ -56,7 +56,7 @@ runs/runs.csv lists every decisive run.
 | Partition utilization | 52% routed | 51.95% of the core | partition sign-off, fourth run (same floorplan) |
 | Top cells | about 16,000 | 15,738 synthesized (RTL of fde3356); previous RTL: 25,679 routed after the ECO stage and closing round | seventh pass; sixth pass |
 | Top global route | no overflow | 209 of overflow before repair; setup -0.0032 ns (SS, one endpoint) and hold +0.013 ns (FF) after repair | seventh pass, 5_1_grt_route.log and 5_1_grt.log |
-| Top routed | no router violation | seventh pass: see runs/fqs_route.rst; previous RTL: 0 (iteration 43, 3 h 25 min at 12 threads) | seventh pass; sixth pass |
+| Top routed | no router violation | 0 after the detailed route (8 iterations, 1 h 08 min at 12 threads); previous RTL: 0 (44 iterations, 3 h 25 min) | seventh pass, 5_2_route.log; sixth pass |
 | Top setup and hold, routed | met at SS and FF | not measured on the RTL of fde3356; previous RTL: +0.011 ns setup (SS), +0.008 ns hold, at every corner and mode | sign-off ninth run (previous RTL) |
 | Top sign-off | SIGNOFF PASS | not run on the RTL of fde3356; previous RTL: SIGNOFF PASS, 29 checks | runs/fqs_signoff.rst, ninth run (previous RTL) |
 | Top IR drop | 1.5% at most | previous RTL: 0.60% VDD, 0.60% VSS | sign-off ninth run (previous RTL) |
