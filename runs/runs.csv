@@ -131,3 +131,4 @@ fqs_grt_release_r2,fqs,5_1_grt,-0.2661,-43.092,0.0079,371,,,release build on f0a
 fqs_bank_newmachine_r9,fqs_bank,signoff,0.014228,,0.009278,,0,,make bank-final THREADS=8 from an empty build folder on a new machine (commit 2d4d869; partition RTL and flow as in the eighth run): same stage results as the eighth run (route 0; ECO one far-load repeater 66 cells; finish +14.6/+9.3 ps); signoff --record: SIGNOFF PASS 28 checks
 fqs_grt_p7,fqs,5_1_grt,-0.0032,-0.0032,0.0128,209,,,seventh pass (RTL of fde3356; flow of 8ff8908 with the unwrapped repair_timing of e6b26fa; new machine): tree partitions 15.6 ps after the top mean after one root lag buffer; global route overflow 209, 804024 um, -181.7 ps SS before repair; after repair -3.2 ps SS (1 end), +12.8 ps FF hold; no GRT-0228
 fqs_route_p7,fqs,5_2_route,,,,,0,,seventh pass detailed route at 12 threads: 0 violations after 8 iterations (16961 4454 4354 233 33 2 2 0) in 1 h 08 min (sixth pass 44 iterations 3 h 25 min); 709960 um; 414432 vias
+fqs_eco_p7,fqs,5_3_repair,-0.0316,-0.6224,0.0034,,,,seventh pass ECO repair on the route extraction: -31.6 ps SS routed; 7 clock nets split; 49 delay buffers ahead of 50 port-register clock pins (up to 68.7 ps ahead of the mean; 30 of them u_advance.ack_bucket_q); +25.1 ps SS estimated after repair (+6.8 ps FF hold); 1844 cells added or resized; 3395 nets to route
