@@ -25,10 +25,13 @@ coverage and mutant checks pass on that RTL (also in CI). The partition's
 RTL did not change; it was rebuilt by `make` from an empty build folder
 and signed off (SIGNOFF PASS, runs/fqs_bank_signoff.rst, ninth run).
 
-The top has no layout from that RTL yet. Its seventh pass (runs/fqs_route.rst)
+The top has no finished layout from that RTL yet. Its seventh pass (runs/fqs_route.rst)
 reached the global-route repair with 209 of overflow and -3.2 ps of setup
 at SS on one endpoint, and its detailed route ended with no router
-violation after 8 iterations (1 h 08 min at 12 threads); the ECO stage, swaps, finish, second revision, sign-off and own
+violation after 8 iterations (1 h 08 min at 12 threads); its ECO stage's
+repair ran (-31.6 ps at SS on the route's extraction, +25.1 ps estimated
+after it) and the route of its 3,395 nets was stopped unfinished; the ECO
+route, swaps, finish, second revision, sign-off and own
 checks on it have not been run. The signed-off layouts of both revisions
 (sixth pass, sign-off's ninth run, and runs/fqs_rev2.rst) were built from
 the RTL before commit fde3356, stage by stage in a build folder that no
