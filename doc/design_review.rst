@@ -409,4 +409,10 @@ Faults that a run found after the reviews, with what now covers them.
        is laid out again from that RTL and signed off (pending row
        rtl_after_layout).
      - ``+test=config`` (activations 0 to 3 cycles before a word of each
-       op, dispatches checked bucket by bucket)
+       op, dispatches checked bucket by bucket). Not covered: an
+       activation stalled behind a held bank when the word arrives, and
+       activations on lane 0 ahead of the word; the two-cycle wait rests
+       on the status path's fixed depth (a comment in ``fqs_config`` says
+       so), which no check ties to ``fqs_advance``; the bench's scoreboard
+       treats every activation accepted before a clear as optional, so
+       only the per-bucket check catches work that survives a clear.

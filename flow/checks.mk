@@ -13,7 +13,7 @@ SIGNOFF_TOP ?= build/signoff/fqs
 OPENROAD_CHECK = openroad -no_splash -exit -threads 4 -python
 STA_CHECK = sta -no_init -no_splash -exit -threads 4
 
-.PHONY: own-checks own-checks-selftest flat-timing flat-timing-estimate twins-selftest
+.PHONY: own-checks own-checks-selftest flat-timing flat-timing-estimate twins-selftest route-selftest
 
 # Every check runs, and the target fails at the end if any of them failed.
 own-checks:
@@ -59,6 +59,10 @@ flat-timing-estimate:
 # the threshold-swap stage's comparison of a cell with its other flavour, on good and bad pairs
 twins-selftest:
 	openroad -no_init -no_splash -exit scripts/twins_selftest.tcl
+
+# the top's route stage on two bad cases, with the router replaced by a stand-in, on the top's routed database
+route-selftest:
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/route_selftest.sh $(TOP_DIR)/5_2_route.odb $(CHECKS_DIR)/route_selftest
 
 # each check on a deliberately bad input must fail
 own-checks-selftest: twins-selftest

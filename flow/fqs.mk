@@ -122,6 +122,10 @@ TOP_ROUTE_ITERATIONS ?= 64
 # their own, whatever THREADS the rest of the flow uses.
 TOP_ROUTE_THREADS ?= 12
 TOP_ROUTE_OPENROAD = THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
+# the route stage (flow/fqs/route.sh): route.tcl, and the removal of wires before a new attempt when the
+# router stops on a pin without an access point
+TOP_ROUTE = THREADS=$(TOP_ROUTE_THREADS) ROUTE_OPENROAD='openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)' \
+  UNWIRE_PYTHON='openroad -no_splash -exit -threads $(TOP_ROUTE_THREADS) -python' flow/fqs/route.sh
 
 $(TOP_DIR)/stamp/grt: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 	@$(call top_stamp,grt,$(TOP_GRT_ITERATIONS),flow/fqs/grt.tcl flow/fqs/grt_layers.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
@@ -145,11 +149,11 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt_route.odb $(TOP_DIR)/stamp/grt_repair
 	    $(OPENROAD) flow/fqs/grt_repair.tcl > $(TOP_DIR)/5_1_grt.log 2>&1; }
 
 $(TOP_DIR)/stamp/route: FORCE
-	@$(call top_stamp,route,$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS),flow/fqs/route.tcl)
+	@$(call top_stamp,route,$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS),flow/fqs/route.tcl flow/fqs/route.sh eco/unwire.py)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/stamp/route
 	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
-	  $(TOP_ROUTE_OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_2_route.log 2>&1
+	  $(TOP_ROUTE) > $(TOP_DIR)/5_2_route.log 2>&1
 
 # the ECO stage: repair on the routed database's extracted wires, then the detailed route of the nets that
 # it touched, with the route stage's own script
@@ -181,8 +185,11 @@ $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef $(
 
 # nets whose wires are removed before the ECO stage's route: untouched nets on which that route stopped
 # with DRT-1231 (a pin without access point), as eco/unwire.py describes
-# (the sixth pass named _05454_ here; the route stage now takes such a net off itself, flow/fqs/route.tcl)
-TOP_ECO_UNWIRE_NETS ?=
+# (the sixth pass named _05454_ here; the route stage now takes such a net off itself, flow/fqs/route.sh)
+# The seventh pass's ECO route stopped so in its second iteration on g_lane[0].u_ingress.entry_q[117]/D,
+# the net of a hold buffer that the global-route repair added; route.sh
+# would take it off after that stop, naming it here saves the stopped attempt (about 25 minutes).
+TOP_ECO_UNWIRE_NETS ?= net15524
 $(TOP_DIR)/stamp/unwire: FORCE
 	@$(call top_stamp,unwire,$(TOP_ECO_UNWIRE_NETS),eco/unwire.py)
 
@@ -191,7 +198,7 @@ $(TOP_DIR)/5_3_unwire.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_DIR)/stamp/unwire
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_unwire.odb $(TOP_DIR)/stamp/route
 	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
-	  $(TOP_ROUTE_OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_3_eco.log 2>&1
+	  $(TOP_ROUTE) > $(TOP_DIR)/5_3_eco.log 2>&1
 
 # the threshold-swap stage: cells on the paths that still fail after the ECO route change threshold flavour
 # (same outline and pins), timed on that route's extracted wires; no wire changes
@@ -284,7 +291,7 @@ $(TOP_DIR)/5_5_repair.odb: $(TOP_DIR)/5_4_swap.odb $(TOP_SWAP_INPUT).spef $(TOP_
 
 $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_5_repair.odb $(TOP_DIR)/stamp/route
 	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
-	  $(TOP_ROUTE_OPENROAD) flow/fqs/route.tcl > $(TOP_DIR)/5_5_eco.log 2>&1
+	  $(TOP_ROUTE) > $(TOP_DIR)/5_5_eco.log 2>&1
 
 $(TOP_DIR)/5_5_eco.spef: $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/stamp/extract
 	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs_bank/extract.tcl > $(TOP_DIR)/5_5_extract.log 2>&1

@@ -37,12 +37,12 @@ $(REV2_DIR)/5_2_repair.odb: $(REV2_DIR)/5_1_cede.odb $(REV2_BASE_SPEF) $(REV2_DI
 	  $(OPENROAD) eco/repair.tcl > $(REV2_DIR)/5_2_repair.log 2>&1
 
 $(REV2_DIR)/stamp/route: FORCE
-	@$(call rev2_stamp,route,$(REV2_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS),flow/fqs/route.tcl)
+	@$(call rev2_stamp,route,$(REV2_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS),flow/fqs/route.tcl flow/fqs/route.sh eco/unwire.py)
 
 # detailed route of the nets without wires, with the flow's own script at the top route's pinned thread count
 $(REV2_DIR)/5_3_route.odb: $(REV2_DIR)/5_2_repair.odb $(REV2_DIR)/stamp/route
 	ROUTE_ITERATIONS=$(REV2_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
-	  $(TOP_ROUTE_OPENROAD) flow/fqs/route.tcl > $(REV2_DIR)/5_3_route.log 2>&1
+	  $(TOP_ROUTE) > $(REV2_DIR)/5_3_route.log 2>&1
 
 # threshold swaps on the route's extracted wires, with the first revision's script and margins; the
 # clock tree is not on any data path, so it stays as the first revision left it
@@ -84,7 +84,7 @@ $(REV2_DIR)/5_5_repair.odb: $(REV2_DIR)/5_4_swap.odb $(REV2_DIR)/5_3_route.spef 
 
 $(REV2_DIR)/5_5_eco.odb: $(REV2_DIR)/5_5_repair.odb $(REV2_DIR)/stamp/route
 	ROUTE_ITERATIONS=$(REV2_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
-	  $(TOP_ROUTE_OPENROAD) flow/fqs/route.tcl > $(REV2_DIR)/5_5_eco.log 2>&1
+	  $(TOP_ROUTE) > $(REV2_DIR)/5_5_eco.log 2>&1
 
 $(REV2_DIR)/5_5_eco.spef: $(REV2_DIR)/5_5_eco.odb $(TOP_DIR)/stamp/extract
 	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs_bank/extract.tcl > $(REV2_DIR)/5_5_extract.log 2>&1
