@@ -263,14 +263,19 @@ TOP_ECO_ROUND2 ?= 1
 TOP_ECO2_EDITS ?= $(TOP_DIR)/5_4_edits.tcl
 # the rules' thresholds: distance (um) and data slack (ps) of a register that joins its clock net; distance
 # (um) and slew (ps) of a path pin whose net gets a repeater; span (um) and output slew (ps) of a resized
-# buffer (eco/closing_rules.tcl)
-TOP_ECO2_RULES ?= ECO2_JOIN_UM=60 ECO2_JOIN_SLACK=100 ECO2_REPEAT_UM=80 ECO2_REPEAT_SLEW=150 ECO2_RESIZE_UM=55 ECO2_RESIZE_SLEW=100
+# buffer; slew (ps) of a clock net's load pin at SS whose net gets a clock repeater: the cells' 320 ps limit
+# less a fifth, since rerouted nets have come out longer than their routes before (eco/closing_rules.tcl)
+TOP_ECO2_RULES ?= ECO2_JOIN_UM=60 ECO2_JOIN_SLACK=100 ECO2_REPEAT_UM=80 ECO2_REPEAT_SLEW=150 ECO2_RESIZE_UM=55 ECO2_RESIZE_SLEW=100 \
+  ECO2_CLOCK_SLEW=250
 # wire resistance (kohm/um) and capacitance (fF/um) at which the round estimates the nets it changes: the
 # kit's M3 and M2 (eco/repair2.tcl)
 TOP_ECO2_WIRE_RC ?= 3.63251E-02 1.84542E-01
 TOP_ECO2_SLEW_MARGIN ?= 5
 TOP_ECO2_SETUP_MARGIN ?= 10
 TOP_ECO2_HOLD_MARGIN ?= 5
+# how far (ps) ahead of the registers' mean at SS the registers below a clock repeater may stay before the
+# round puts another delay buffer ahead of it (eco/repair2.tcl)
+TOP_ECO2_CLOCK_BALANCE ?= 20
 BANK_LIB_TT = $(BANK_VIEWS)/fqs_bank_tt.lib
 $(TOP_DIR)/stamp/rules: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
 	@$(call top_stamp,rules,$(TOP_ECO2_RULES) $(TOP_ECO2_SETUP_MARGIN),eco/closing_rules.tcl eco/far_loads.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
@@ -280,13 +285,13 @@ $(TOP_DIR)/5_4_edits.tcl: $(TOP_DIR)/5_4_swap.odb $(TOP_SWAP_INPUT).spef $(TOP_D
 	  OUTPUT=$@ $(OPENROAD) eco/closing_rules.tcl > $(TOP_DIR)/5_4_edits.log 2>&1
 
 $(TOP_DIR)/stamp/eco2: FORCE $(TOP_ECO2_EDITS) | $(BANK_LIB) $(BANK_LIB_FF) $(BANK_LIB_TT)
-	@$(call top_stamp,eco2,$(TOP_ECO_BUFFER_PERCENT) $(TOP_ECO_PARTITION_HOLD_MARGIN) $(TOP_ECO2_WIRE_RC) $(TOP_ECO2_SLEW_MARGIN) $(TOP_ECO2_SETUP_MARGIN) $(TOP_ECO2_HOLD_MARGIN) $(TOP_ECO_REPAIR),eco/repair2.tcl $(TOP_ECO2_EDITS) flow/fqs/grt_layers.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF) $(BANK_LIB_TT))
+	@$(call top_stamp,eco2,$(TOP_ECO_BUFFER_PERCENT) $(TOP_ECO_PARTITION_HOLD_MARGIN) $(TOP_ECO2_WIRE_RC) $(TOP_ECO2_SLEW_MARGIN) $(TOP_ECO2_SETUP_MARGIN) $(TOP_ECO2_HOLD_MARGIN) $(TOP_ECO2_CLOCK_BALANCE) $(TOP_ECO_REPAIR),eco/repair2.tcl $(TOP_ECO2_EDITS) flow/fqs/grt_layers.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF) $(BANK_LIB_TT))
 
 $(TOP_DIR)/5_5_repair.odb: $(TOP_DIR)/5_4_swap.odb $(TOP_SWAP_INPUT).spef $(TOP_DIR)/stamp/eco2
 	$(TOP_ENV) MACRO_TT_LIB_FILES="$(BANK_LIB_TT)" TT_LIB_FILES="$(call corner_libs,TT)" \
 	  ECO_BUFFER_PERCENT=$(TOP_ECO_BUFFER_PERCENT) ECO_PARTITION_HOLD_MARGIN=$(TOP_ECO_PARTITION_HOLD_MARGIN) \
 	  ECO2_EDITS=$(TOP_ECO2_EDITS) ECO2_WIRE_RC='$(TOP_ECO2_WIRE_RC)' ECO2_SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN) \
-	  ECO2_SETUP_MARGIN=$(TOP_ECO2_SETUP_MARGIN) ECO2_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) \
+	  ECO2_SETUP_MARGIN=$(TOP_ECO2_SETUP_MARGIN) ECO2_HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) ECO2_CLOCK_BALANCE=$(TOP_ECO2_CLOCK_BALANCE) \
 	  INPUT=$< OUTPUT=$@ SPEF=$(TOP_SWAP_INPUT).spef $(OPENROAD) eco/repair2.tcl > $(TOP_DIR)/5_5_repair.log 2>&1
 
 $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_5_repair.odb $(TOP_DIR)/stamp/route
