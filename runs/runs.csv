@@ -132,3 +132,7 @@ fqs_bank_newmachine_r9,fqs_bank,signoff,0.014228,,0.009278,,0,,make bank-final T
 fqs_grt_p7,fqs,5_1_grt,-0.0032,-0.0032,0.0128,209,,,seventh pass (RTL of fde3356; flow of 8ff8908 with the unwrapped repair_timing of e6b26fa; new machine): tree partitions 15.6 ps after the top mean after one root lag buffer; global route overflow 209, 804024 um, -181.7 ps SS before repair; after repair -3.2 ps SS (1 end), +12.8 ps FF hold; no GRT-0228
 fqs_route_p7,fqs,5_2_route,,,,,0,,seventh pass detailed route at 12 threads: 0 violations after 8 iterations (16961 4454 4354 233 33 2 2 0) in 1 h 08 min (sixth pass 44 iterations 3 h 25 min); 709960 um; 414432 vias
 fqs_eco_p7,fqs,5_3_repair,-0.0316,-0.6224,0.0034,,,,seventh pass ECO repair on the route extraction: -31.6 ps SS routed; 7 clock nets split; 49 delay buffers ahead of 50 port-register clock pins (up to 68.7 ps ahead of the mean; 30 of them u_advance.ack_bucket_q); +25.1 ps SS estimated after repair (+6.8 ps FF hold); 1844 cells added or resized; 3395 nets to route
+fqs_eco_route_p7,fqs,5_3_eco,,,,,0,,ECO route of 3395 nets after net15524 unwired: 0 violations in 7 iterations 58 min at 12 threads; the earlier in-session retry stuck at 8895
+fqs_swap1_p7,fqs,5_4_swap,0.0093,0,0.0062,,,,first swaps: -30.1 ps to +9.3 ps SS with 11 cells to L; 2 clock-buffer input pins over the slew limit (344.0 and 322.9 ps)
+fqs_round_p7,fqs,5_5_eco,,,,,0,,closing round: register join; data repeater; clock repeater on clknet_2_3__leaf_clk_regs with 2 delay buffers (16.5 ps ahead of the mean est.); 63 nets routed clean in 6 iterations 45 min
+fqs_final_p7,fqs,6_final,0.0063,0,0.0062,,,,after swaps (-52.1 to +6.3 ps SS; 24 to SL) and port swaps (29 cells); 0 slew pins; not signed off

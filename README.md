@@ -25,19 +25,18 @@ coverage and mutant checks pass on that RTL (also in CI). The partition's
 RTL did not change; it was rebuilt by `make` from an empty build folder
 and signed off (SIGNOFF PASS, runs/fqs_bank_signoff.rst, ninth run).
 
-The top has no finished layout from that RTL yet. Its seventh pass (runs/fqs_route.rst)
-reached the global-route repair with 209 of overflow and -3.2 ps of setup
-at SS on one endpoint, and its detailed route ended with no router
-violation after 8 iterations (1 h 08 min at 12 threads); its ECO stage's
-repair ran (-31.6 ps at SS on the route's extraction, +25.1 ps estimated
-after it) and the route of its 3,395 nets was stopped unfinished; the ECO
-route, swaps, finish, second revision, sign-off and own
-checks on it have not been run. The signed-off layouts of both revisions
-(sixth pass, sign-off's ninth run, and runs/fqs_rev2.rst) were built from
-the RTL before commit fde3356, stage by stage in a build folder that no
-longer exists; their figures below are marked "previous RTL". Release 1.0
-is not declared, and signoff/pending lists every open item with its
-figure.
+The top's seventh pass, from that RTL, reached its finished database
+(runs/fqs_route.rst, seventh pass, commit 303e8eb): detailed route, ECO
+stage and closing round all routed with no router violation, and after
+the last threshold swaps and the port swaps the finish reads +6.3 ps of
+setup at SS and +6.2 ps of hold at FF, with no pin over its slew limit.
+`signoff` has not been run on this layout, nor the own checks, the second
+revision or the hand-off views; until then neither revision is signed off
+on the RTL as it stands. The signed-off layouts of both revisions (sixth
+pass, sign-off's ninth run, and runs/fqs_rev2.rst) were built from the RTL
+before commit fde3356, stage by stage in a build folder that no longer
+exists; their figures below are marked "previous RTL". Release 1.0 is not
+declared, and signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
@@ -60,7 +59,7 @@ runs/runs.csv lists every decisive run.
 | Top cells | about 16,000 | 15,738 synthesized (RTL of fde3356); previous RTL: 25,679 routed after the ECO stage and closing round | seventh pass; sixth pass |
 | Top global route | no overflow | 209 of overflow before repair; setup -0.0032 ns (SS, one endpoint) and hold +0.013 ns (FF) after repair | seventh pass, 5_1_grt_route.log and 5_1_grt.log |
 | Top routed | no router violation | 0 after the detailed route (8 iterations, 1 h 08 min at 12 threads); previous RTL: 0 (44 iterations, 3 h 25 min) | seventh pass, 5_2_route.log; sixth pass |
-| Top setup and hold, routed | met at SS and FF | not measured on the RTL of fde3356; previous RTL: +0.011 ns setup (SS), +0.008 ns hold, at every corner and mode | sign-off ninth run (previous RTL) |
+| Top setup and hold, routed | met at SS and FF | RTL of fde3356, finish stage (not sign-off): +0.0063 ns setup (SS), +0.0062 ns hold (FF); previous RTL: +0.011 ns setup (SS), +0.008 ns hold, at every corner and mode | sign-off ninth run (previous RTL) |
 | Top sign-off | SIGNOFF PASS | not run on the RTL of fde3356; previous RTL: SIGNOFF PASS, 29 checks | runs/fqs_signoff.rst, ninth run (previous RTL) |
 | Top IR drop | 1.5% at most | previous RTL: 0.60% VDD, 0.60% VSS | sign-off ninth run (previous RTL) |
 | Top clocks | port skew 58.8 ps, clock slew 60 ps at TT | previous RTL: port skew 48.1 ps (SS), clock slew 55.5 ps at TT | sign-off ninth run (previous RTL) |
