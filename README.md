@@ -98,6 +98,7 @@ kit comes from the OpenROAD flow's platform folder (`$FLOW_HOME`).
 | `make top-eco` | the top's ECO stage: repair on the routed database's extracted wires, then the route of the nets that it touched |
 | `make top-swap` | the top's first threshold-swap stage (R to L) on the routed database's extracted wires; the swaps after the closing round (`TOP_ECO_ROUND2=1`, the default) may also take L cells to SL (`TOP_SWAP_SLVT=1`) |
 | `make top-final` | the top to its finished database and GDS: after the last swaps, the port swaps (eco/port_swap.tcl: paths from the input ports get the margin that flat timing takes from them), fill and the GDS merge |
+| `make route-selftest` | the top's route stage on two bad cases (violations left; a stop on a pin without access point) with the router replaced by a stand-in, on the routed top (outside CI) |
 | `make twins-selftest` | the swap stage's comparison of a cell with its other threshold flavour, on good and bad pairs (in CI) |
 | `make bank-final` | the partition from RTL to its routed database, GDS, netlist and SPEF |
 | `make top-views` | the partition's LEF and its SS, TT and FF timing views, one corner a session |
