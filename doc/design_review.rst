@@ -408,11 +408,17 @@ Faults that a run found after the reviews, with what now covers them.
        cycle after the word is taken (commit fde3356). Open until the top
        is laid out again from that RTL and signed off (pending row
        rtl_after_layout).
-     - ``+test=config`` (activations 0 to 3 cycles before a word of each
-       op, dispatches checked bucket by bucket). Not covered: an
-       activation stalled behind a held bank when the word arrives, and
-       activations on lane 0 ahead of the word; the two-cycle wait rests
-       on the status path's fixed depth (a comment in ``fqs_config`` says
-       so), which no check ties to ``fqs_advance``; the bench's scoreboard
-       treats every activation accepted before a clear as optional, so
-       only the per-bucket check catches work that survives a clear.
+     - ``+test=config``: activations on lanes 1 to 7 taken 0 to 3 cycles
+       before a word of each op, one activation on lane 0 taken 1 to 4
+       cycles before it, lane 0 backed up behind contention for one bank,
+       and a word of each op while activations stall behind a held bank
+       (``bar_req`` must rise and one advance must free the bank). Every
+       case is checked dispatch by dispatch, bucket by bucket. Each new
+       case was seen to fail on a copy of the RTL with a fault in the
+       judging wait, the clear's held-bank exemption or the drained
+       status. Not covered: no check ties the two-cycle wait to the status
+       path's depth in ``fqs_advance``, since the bench may not reach
+       inside the design; nothing checks that ``bar_req`` stays low
+       through a clear's walk once a bank has been held; the scoreboard
+       treats every activation taken before a clear as optional, so only
+       the per-bucket check catches work that survives a clear.

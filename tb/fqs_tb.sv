@@ -876,10 +876,13 @@ module fqs_tb;
     return 1'b1;
   endfunction
 
+  // words offered on lanes stopped by a pending configuration word count as taken when stopped_offers is set
+  bit stopped_offers = 1'b0;
+
   task automatic wait_accepted(int limit = 20000);
     int start;
     start = cyc;
-    while (!lanes_empty()) begin
+    while (!lanes_empty() && !(stopped_offers && cfg_pending)) begin
       if (cyc - start > limit)
         fail($sformatf("words still waiting on lanes after %0d cycles", limit));
       tick();
@@ -1699,6 +1702,334 @@ module fqs_tb;
       end
   endtask
 
+  // Lane 0 takes one activation gap cycles before its own configuration word, and no other lane takes
+  // any, since other work in flight would cover the status in the cycles that a short judging wait reads.
+  task automatic offer_on_lane_zero(int gap, logic [3:0] op, logic [31:0] value, logic [63:0] word, string where);
+    int count;
+    int start;
+    if (!lanes_empty() || cfg_pending || s_act_ready !== 8'hff)
+      fail($sformatf("bench: %s: lanes not open before the activation (act_ready %b)", where, s_act_ready));
+    count = cfg_count;
+    push(0, word);
+    start = cyc;
+    while (accepted_at(word) < 0) begin
+      if (cyc - start > 20)
+        fail($sformatf("%s: lane 0 did not take its activation", where));
+      tick();
+    end
+    tick(gap - 1);
+
+    push(0, cfg_word(op, value));
+    start = cyc;
+    while (cfg_count == count) begin
+      if (cyc - start > 20)
+        fail($sformatf("%s: the configuration word was not taken", where));
+      tick();
+    end
+    if (accepted_at(word) != cfg_cycle - gap)
+      fail($sformatf("bench: %s: lane 0 took its activation in cycle %0d and the configuration word in cycle %0d, not %0d cycles apart",
+                     where, accepted_at(word), cfg_cycle, gap));
+    $display("config: %s, lane 0 took its activation in cycle %0d and the configuration word in cycle %0d", where,
+             cfg_cycle - gap, cfg_cycle);
+  endtask
+
+  // lane 0 sends four activations to bank 3 while lanes 1 to 7 send it three each, so lane 0 is full
+  // when its configuration word arrives and its last activations leave it after the word is taken
+  task automatic offer_behind_contention(logic [3:0] op, logic [31:0] value, int lanes[$], logic [63:0] words[$], string where);
+    int count;
+    int start;
+    int first;
+    if (!lanes_empty() || cfg_pending || s_act_ready !== 8'hff)
+      fail($sformatf("bench: %s: lanes not open before the activations (act_ready %b)", where, s_act_ready));
+    count = cfg_count;
+    foreach (words[k])
+      push(lanes[k], words[k]);
+    push(0, cfg_word(op, value));
+    start = cyc;
+    while (cfg_count == count) begin
+      if (cyc - start > 100)
+        fail($sformatf("%s: the configuration word was not taken", where));
+      tick();
+    end
+
+    first = cfg_cycle;
+    foreach (words[k]) begin
+      if (accepted_at(words[k]) < 0 || accepted_at(words[k]) >= cfg_cycle)
+        fail($sformatf("bench: %s: lane %0d took %h in cycle %0d, not before the configuration word in cycle %0d",
+                       where, lanes[k], words[k], accepted_at(words[k]), cfg_cycle));
+      if (lanes[k] == 0 && accepted_at(words[k]) < first)
+        first = accepted_at(words[k]);
+    end
+    if (cfg_cycle - first < 8)
+      fail($sformatf("bench: %s: lane 0 took its first activation in cycle %0d and the word in cycle %0d, so it was not backed up",
+                     where, first, cfg_cycle));
+    $display("config: %s, lane 0 took its first activation in cycle %0d and the configuration word in cycle %0d", where, first,
+             cfg_cycle);
+  endtask
+
+  task automatic config_after_lane_zero();
+    logic [3:0] ops[4] = '{4'd0, 4'd1, 4'd2, 4'd5};
+    bar_mode = BAR_OFF;
+    foreach (ops[n])
+      for (int gap = 1; gap <= 5; gap++) begin
+        logic [63:0] words[$];
+        int lanes[$];
+        logic [31:0] buckets[$];
+        logic [31:0] old_b;
+        logic [31:0] value;
+        logic [13:0] tag;
+        string where;
+        logic [31:0] top;
+        bit late;
+        int total;
+        late = gap == 5;
+        if (late)
+          where = $sformatf("op %0d, lane 0 backed up behind bank 3", ops[n]);
+        else
+          where = $sformatf("op %0d, lane 0 activation %0d cycles before it", ops[n], gap);
+        tag = 14'(14'h3000 + ops[n] * 256 + gap * 32);
+        case (ops[n])
+          4'd0: begin old_b = 32'd0; value = 32'd3; end
+          4'd1: begin old_b = 32'd12; value = 32'd32; end
+          4'd2: begin old_b = 32'd0; value = 32'd0; end
+          default: begin old_b = 32'd40; value = rnd(); end
+        endcase
+        start_idle(5'd0, old_b, where);
+
+        // words, and their buckets under the old configuration
+        total = late ? 25 : 1;
+        top = old_b;
+        for (int k = 0; k < total; k++) begin
+          int lane;
+          int bank;
+          logic [31:0] bucket;
+          lane = (k < 4) ? 0 : 1 + (k - 4) / 3;
+          bank = late ? 3 : (3 * gap) % 8;
+          bucket = (ops[n] == 4'd2) ? 32'd3 : old_b + 32'(1 + k % 7);
+          lanes.push_back(lane);
+          buckets.push_back(bucket);
+          words.push_back(act_word(vtx(bank, 5000 + (n * 5 + gap - 1) * 32 + k), bucket, tag + 14'(k)));
+          top = max32(top, bucket);
+        end
+        if (late)
+          offer_behind_contention(ops[n], value, lanes, words, where);
+        else
+          offer_on_lane_zero(gap, ops[n], value, words[0], where);
+
+        case (ops[n])
+
+          // buckets 1 to 7 under shift 0, bucket 0 under shift 3
+          4'd0: begin
+            logic [63:0] probe;
+            foreach (words[k])
+              plan(words[k], buckets[k]);
+            run_plan(where);
+            wait_applied(200, where);
+            if (model_shift != 5'd3)
+              fail($sformatf("%s: shift not applied", where));
+            probe = act_word(vtx(2, 5900 + gap), ((model_b + 1) << 3) | 32'd5, tag + 14'h1f);
+            push(0, probe);
+            plan(probe, model_b + 1);
+            run_plan({where, ", later activation under shift 3"});
+          end
+
+          // buckets 13 to 19 under B 12, bucket 32 under B 32
+          4'd1: begin
+            logic [63:0] above, below;
+            foreach (words[k])
+              plan(words[k], buckets[k]);
+            run_plan(where);
+            wait_applied(200, where);
+            if (model_b != 32'd32)
+              fail($sformatf("%s: start bucket not applied (B %h)", where, model_b));
+            above = act_word(vtx(1, 5900 + gap), 32'd33, tag + 14'h1e);
+            below = act_word(vtx(2, 5900 + gap), 32'd5, tag + 14'h1f);
+            push(0, above);
+            push(4, below);
+            plan(above, 32'd33);
+            plan(below, 32'd32);
+            run_plan({where, ", later activations under B 32"});
+          end
+
+          // every bucket-3 entry is cleared, so the same vertices are queued again in bucket 5
+          4'd2: begin
+            wait_applied(400, where);
+            foreach (words[k]) begin
+              logic [63:0] again;
+              again = act_word(words[k][63:48], 32'd5, words[k][15:2] ^ 14'h1000);
+              push(lanes[k], again);
+              plan(again, 32'd5);
+            end
+            run_plan(where);
+          end
+
+          // no effect, applied once lane 0 has let its activations go
+          default: begin
+            wait_applied(late ? 100 : 40, where);
+            foreach (words[k])
+              plan(words[k], buckets[k]);
+            run_plan(where);
+            if (model_shift != 5'd0 || model_b != top)
+              fail($sformatf("%s: shift %0d and B %h after a word of no effect", where, model_shift, model_b));
+          end
+        endcase
+      end
+  endtask
+
+  // Bank 3's far ring is filled from lane 1 with 128 entries in buckets 8 to 15, the bucket-8 ones
+  // oldest, and ten activations in buckets 2 to 4 stall behind it. The first advance starts a far
+  // pass that frees room, and the stalled activations enter with B 1.
+  task automatic config_behind_held();
+    logic [3:0] ops[4] = '{4'd0, 4'd1, 4'd2, 4'd5};
+    logic [31:0] values[4] = '{32'd3, 32'd40, 32'd0, 32'h5a5a};
+    bar_mode = BAR_OFF;
+    hold_expected = 1'b1;
+    stopped_offers = 1'b1;
+    foreach (ops[n]) begin
+      logic [63:0] held[10];
+      logic [13:0] tag;
+      string where;
+      int count;
+      int start;
+      int run;
+      bit keep;
+      where = $sformatf("op %0d behind a held bank", ops[n]);
+      tag = 14'(14'h2000 + ops[n] * 256);
+      keep = ops[n] != 4'd2;
+      start_idle(5'd0, 32'd0, where);
+
+      // bank 3 held
+      for (int i = 0; i < 128; i++) begin
+        logic [63:0] word;
+        word = act_word(vtx(3, 4000 + i), 32'(8 + i / 16), tag + 14'(i));
+        push(1, word);
+        if (keep)
+          plan(word, 32'(8 + i / 16));
+      end
+      for (int i = 0; i < 10; i++) begin
+        held[i] = act_word(vtx(3, 4200 + i), 32'(2 + i % 3), tag + 14'(128 + i));
+        push(1, held[i]);
+        if (keep)
+          plan(held[i], 32'(2 + i % 3));
+      end
+      wait_accepted(600);
+      start = cyc;
+      run = 0;
+      while (run < 8) begin
+        if (cyc - start > 1000)
+          fail($sformatf("%s: bar_req stayed low with bank 3 held", where));
+        tick();
+        run = s_bar_req ? run + 1 : 0;
+      end
+      check_next(32'd8, 1'b0, {where, ", before the word"});
+
+      // the word, then a reserved word offered on a lane that it stops
+      count = cfg_count;
+      push(0, cfg_word(ops[n], values[n]));
+      start = cyc;
+      while (cfg_count == count) begin
+        if (cyc - start > 20)
+          fail($sformatf("%s: the configuration word was not taken", where));
+        tick();
+      end
+      push(2, {rnd(), rnd()} | 64'h2);
+
+      // ops 0 to 2 wait for the stalled activations, and the barrier can still advance
+      if (ops[n] != 4'd5) begin
+        tick(40);
+        if (!cfg_pending)
+          fail($sformatf("%s: the configuration word of cycle %0d applied while bank 3 was held with activations stalled behind it",
+                         where, cfg_cycle));
+        start = cyc;
+        run = 0;
+        while (run < 4) begin
+          if (cyc - start > 1000)
+            fail($sformatf("%s: bar_req stayed low from cycle %0d while the configuration word of cycle %0d waited behind held bank 3",
+                           where, start, cfg_cycle));
+          tick();
+          run = s_bar_req ? run + 1 : 0;
+        end
+        check_next(32'd8, 1'b0, {where, ", word waiting"});
+      end
+
+      case (ops[n])
+
+        // the stalled activations are placed under shift 0, and the shift waits for the last bucket
+        4'd0: begin
+          logic [63:0] probe;
+          advance(32'd1);
+          run_plan(where);
+          wait_applied(200, where);
+          $display("config: %s, word taken in cycle %0d, lanes open in cycle %0d, B %h", where, cfg_cycle, cyc - 1, model_b);
+          if (model_shift != 5'd3)
+            fail($sformatf("%s: shift not applied", where));
+          probe = act_word(vtx(3, 4300), ((model_b + 1) << 3) | 32'd5, tag + 14'h1ff);
+          push(1, probe);
+          plan(probe, model_b + 1);
+          run_plan({where, ", later activation under shift 3"});
+        end
+
+        // the stalled activations are placed with B 1, and B 40 waits for the last bucket
+        4'd1: begin
+          logic [63:0] above, below;
+          advance(32'd1);
+          run_plan(where);
+          wait_applied(200, where);
+          $display("config: %s, word taken in cycle %0d, lanes open in cycle %0d, B %h", where, cfg_cycle, cyc - 1, model_b);
+          if (model_b != 32'd40)
+            fail($sformatf("%s: start bucket not applied (B %h)", where, model_b));
+          above = act_word(vtx(3, 4300), 32'd41, tag + 14'h1fe);
+          below = act_word(vtx(5, 4300), 32'd5, tag + 14'h1ff);
+          push(1, above);
+          push(2, below);
+          plan(above, 32'd41);
+          plan(below, 32'd40);
+          run_plan({where, ", later activations under B 40"});
+        end
+
+        // One advance releases the bank and the clear then takes everything, the stalled activations
+        // included. Nothing is current in bucket 1, so nothing may be dispatched.
+        4'd2: begin
+          advance(32'd1);
+          wait_applied(400, where);
+          $display("config: %s, word taken in cycle %0d, lanes open in cycle %0d, B %h", where, cfg_cycle, cyc - 1, model_b);
+          compare_dispatches({where, ", through the clear"});
+          wait_req(4);
+          check_next(ALL_ONES, 1'b1, {where, ", after the clear"});
+          for (int i = 0; i < 10; i++) begin
+            logic [63:0] again;
+            again = act_word(held[i][63:48], 32'(4 + i % 3), tag + 14'(160 + i));
+            push(1 + i % 7, again);
+            plan(again, 32'(4 + i % 3));
+          end
+          for (int i = 0; i < 4; i++) begin
+            logic [63:0] again;
+            again = act_word(vtx(3, 4000 + i * 16), 32'(1 + i), tag + 14'(176 + i));
+            push(1 + i, again);
+            plan(again, 32'(1 + i));
+          end
+          run_plan(where);
+        end
+
+        // no effect: applied at once, while bank 3 is still held
+        default: begin
+          logic [63:0] probe;
+          wait_applied(40, where);
+          $display("config: %s, word taken in cycle %0d, lanes open in cycle %0d, B %h", where, cfg_cycle, cyc - 1, model_b);
+          probe = act_word(vtx(5, 4300), 32'd0, tag + 14'h1ff);
+          push(2, probe);
+          expect_word(probe);
+          quiesce({where, ", activation while held"});
+          check_next(32'd8, 1'b0, {where, ", still held"});
+          advance(32'd1);
+          run_plan(where);
+        end
+      endcase
+    end
+    stopped_offers = 1'b0;
+    hold_expected = 1'b0;
+  endtask
+
   // -------------------------------------------------------------------------------------------
   // configuration words among traffic
   task automatic test_config();
@@ -1836,6 +2167,8 @@ module fqs_tb;
     end
 
     config_with_activations();
+    config_after_lane_zero();
+    config_behind_held();
   endtask
 
   // -------------------------------------------------------------------------------------------
