@@ -422,3 +422,13 @@ Faults that a run found after the reviews, with what now covers them.
        through a clear's walk once a bank has been held; the scoreboard
        treats every activation taken before a clear as optional, so only
        the per-bucket check catches work that survives a clear.
+   * - F9
+     - A lane whose oldest word targets a held bank must stop accepting
+       (interface specification, "Buckets and the window"). In one bench
+       run outside the testbench, lane 1 took a word in the cycle after
+       its oldest words began to wait for held bank 3, and ``act_ready``
+       of that lane fell one cycle later. The specification gives no
+       latency for that fall, so whether this is a miss was not decided.
+     - minor
+     - None. The RTL and the specification are unchanged.
+     - Not covered by any test.

@@ -539,3 +539,18 @@ build/signoff/fqs_bank -j 4 --record``, 24 min)::
 runs/signoff.csv now holds this partition's figures. The top that the
 earlier sign-offs name was built on the sixth run's partition; the top
 laid out from the RTL of commit fde3356 reads this one.
+
+Tenth run: the partition built by make on another new machine
+-------------------------------------------------------------
+
+``make bank-final`` (THREADS=8, route at 12 threads) built the partition
+again from an empty build folder on a new machine, at commit 5ff0680, in
+38 min from synthesis to GDS. Each stage printed what the ninth run's
+did: route without violation, the ECO's first pass with 9 pins over the
+slew limit and the far-load repeater ``farload_5_3_eco_0`` on ``net6716``,
+net4435 routed again, 0 pins over after it. Sign-off (``signoff run
+signoff/fqs_bank.toml --out build/signoff/fqs_bank -j 4 --record``,
+about 14 min) gave the ninth run's figures to the last digit::
+
+    SIGNOFF PASS fqs_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=22367 ... cell_area_um2=3847.9 wire_length_um=2.2255e+05 power_mw=54.342 period_ns=1.176 setup_slack_ns=0.014228 hold_slack_ns=0.009278 ...

@@ -390,3 +390,31 @@ swaps. Its regions stay under the specification's 50% (pending row
 top_region_utilization), flat timing has not been run on it, and the whole
 flow has not been run by one ``make signoff`` from an empty folder (pending
 row clean_signoff_run).
+
+On the seventh pass (RTL of fde3356)
+------------------------------------
+
+``make rev2`` (THREADS=8, routes at 12 threads) built the second revision
+from the seventh pass's first revision, both built by make from an empty
+folder at commit 5ff0680, in 1 h 06 min: the cut, its repair and a route
+without violation (8,497 755 501 109 34 30 30 0), the swaps, the closing
+round and its route, the port and slew swaps, and the finish at +23.5 ps
+setup (SS) and +6.6 ps hold (FF). The revision's own checks (``make
+rev2-checks``) pass: east pins 265 of 265 moved by exactly 16.200 um, west
+and south pins unchanged, 107 of 25,431 cells changed (0.4%), regions
+west 47.7%, spine 43.0%, east 32.3%, SLVT 0.1%.
+
+``make signoff-rev2 SIGNOFF_JOBS=8`` on it::
+
+    FAIL  clocks       7 of 10 items passed, 387 s
+            fail port_skew/func/SS/clk: 0.064583 ns (at most 0.0588), g_dispatch[0].u_dispatch.live/CLK at 0.4311, mean 0.4957; 2 of 1928 port registers over
+            fail slew/func/TT: 69.282 ps (at most 60), u_merge.g_fifo[4].g_entry[0].stored_q[5]/CLK; 2 of 5358 pins over
+            fail slew/shift/TT: 69.282 ps (at most 60), u_merge.g_fifo[4].g_entry[0].stored_q[5]/CLK; 2 of 5358 pins over
+    PASS  frozen       4 of 4 items passed, 123 s
+    PASS  drc          3 of 3 items passed, 1434 s
+    SIGNOFF FAIL fqs_rev2 (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+
+The revision keeps the first revision's two clock misses
+(runs/fqs_signoff.rst, tenth run), since its ECO does not touch those
+clock nets; every other check passes, setup +23.5 ps and hold +6.8 ps
+among them. The hand-off views were not written from these layouts.

@@ -1,3 +1,98 @@
+Top sign-off, tenth run: the seventh pass
+=========================================
+
+The seventh pass (RTL of commit fde3356) was built again by ``make`` from
+an empty build folder on a new machine, at commit 5ff0680: the partition
+(``make bank-final``, 38 min from synthesis to GDS), its views, then
+``make top-final`` (THREADS=8, routes at their pinned 12 threads, 2 h
+10 min from the views to GDS). Every stage printed the figures of the
+stage-by-stage build in runs/fqs_route.rst (seventh pass): 15,738 cells
+after synthesis, -3.2 ps at SS after the global-route repair, route,
+ECO route and the round's route without router violation, and the finish
+at +6.3 ps setup (SS) and +6.2 ps hold (FF).
+
+``signoff run signoff/fqs.toml --out build/signoff/fqs -j 4 --record``
+on that layout (60 min, beside the second revision's build)::
+
+    FAIL  clocks       7 of 10 items passed, 916 s
+            fail port_skew/func/SS/clk: 0.066147 ns (at most 0.0588), g_dispatch[0].u_dispatch.live/CLK at 0.4303, mean 0.4964; 2 of 1928 port registers over
+            fail slew/func/TT: 69.383 ps (at most 60), u_merge.g_fifo[4].g_entry[0].stored_q[5]/CLK; 2 of 5358 pins over
+            fail slew/shift/TT: 69.383 ps (at most 60), u_merge.g_fifo[4].g_entry[0].stored_q[5]/CLK; 2 of 5358 pins over
+    PASS  drc          3 of 3 items passed, 3376 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL fqs (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passes: setup +6.3 ps (SS) and hold +6.5 ps (FF) in
+both modes, no pin over its slew or capacitance limit, DRC, LVS, routing,
+IR drop 0.60% on VDD and VSS, power 448.5 mW, bench, coverage (99.7% of
+lines, 99.3% of branches), mutants (96.7%, 95.0%) and gate simulation.
+Port skew passes at TT (54.2 ps) and FF (47.3 ps).
+
+``make own-checks`` on this layout and the sign-off's netlists and
+parasitics (build/s16/own.log) passes every item::
+
+    utilization: region west  47.6%   spine 42.5%   east 32.2%   limit 50%   pass
+    slvt: SLVT share 0.1% (38 of 25431)   limit 25%   pass
+    clock: partition offset func SS  +18.7 ps   TT +7.1 ps   FF +1.3 ps   limit 58.8 ps   pass
+    scan: PASS 2 chains, PASS 16 chains; four_state: PASS
+    flat: func SS setup 6.3 ps, hold 13.1 ps; func FF setup 230.7 ps, hold 7.4 ps; shift SS hold 30.2 ps, FF hold 8.0 ps
+    own-checks: PASS
+
+Its clock-slew line is information only and judges no register pin:
+240.6 ps at TT at ``clkbuf_leaf_40_clk_regs/A``, a clock buffer's input.
+
+Port skew
+---------
+
+The dispatch ``live`` register of lane 0 is clocked at 430.3 ps at SS,
+66.1 ps ahead of the port registers' mean of 496.4 ps, while the rest of
+its dispatch lane is clocked at 523 to 526 ps. The ECO stage gives a delay
+buffer to every port register that it finds more than 50 ps ahead
+(eco/repair.tcl, 49 buffers on this pass), but its list holds 1,923
+registers against sign-off's 1,928, and this register is not on it. The
+list takes one path per output port (``-endpoint_path_count 1``), and the
+worst path to ``disp_live`` starts at the reset synchronizer's register
+``u_reset_sync.sync_q``, which gates that port directly (285.3 ps of slack
+at TT, build/s16/probe_live.log), so the ``live`` register behind it is
+never seen. The
+sixth pass's sign-off named the same register at 50 ps. A list from the
+output ports' whole fan-in would take it. A probe with that list on the
+sign-off's SS parasitics (build/s16/probe_ports.tcl: registers reached
+from the inputs by path, and the sequential cells in ``get_fanin -to
+[all_outputs] -startpoints_only``) found 1,929 clock pins against
+sign-off's 1,928, a mean of 496.4 ps, the same as sign-off's, and these
+registers more than 45 ps from it::
+
+    g_dispatch[0].u_dispatch.live/CLK          66.1 ps ahead   (fan-in of an output only)
+    bar_empty_raw/CLK                          45.5 ps ahead   (fan-in of an output only)
+    g_dispatch[3].u_dispatch.credit_q/CLK      51.2 ps late
+    g_dispatch[3].u_dispatch.disp_valid/CLK    51.6 ps late
+    u_merge.g_fifo[6].read_q[0]/CLK            59.6 ps late
+
+So the second register over the limit is most likely
+``u_merge.g_fifo[6].read_q[0]``, 0.8 ps too late; sign-off's report names
+only the worst. The ECO stage delays early registers only, and no stage
+brings a late one forward.
+
+Clock slew at TT
+----------------
+
+``clkbuf_3_1_0_u_merge.g_fifo[4].g_entry[0].entry_clk`` (BUFx12 at 506,
+92 um) drives the ECO stage's clock buffer ``eco_clkbuf_216496``, 80 um to
+the north, and two registers of the same entry, ``stored_q[5]`` and
+``stored_q[9]``, 46 um to the south. The driver's output reads 35 ps; the
+two register pins read 69.4 and 69.3 ps at TT (build/s16/probe_tt.log,
+the sign-off's TT parasitics). The entry's registers lie over 126 um of
+the east strip's height. The ECO stage's split took the northern loads
+away but left the southern pair on the long net, and the closing round's
+clock rule looks only for loads over 250 ps at SS. A round rule for a
+register clock pin over the TT limit, with a buffer at the centroid of the
+pins on the far side only, would take both.
+
+Both misses are in the clock checks only; neither was fixed in this
+working session, and the first revision is not signed off on the RTL of
+fde3356.
+
 Top sign-off, ninth run: the port swaps
 =======================================
 
@@ -157,7 +252,7 @@ old TT view. What is open on the first revision's layout is setup
 SS (+17.0 ps TT, +7.6 ps FF), under the 58.8 ps bar.
 
 Top sign-off, sixth run: the closing ECO round (stopped before DRC ended)
-=======================================================================
+=========================================================================
 
 ``signoff run signoff/fqs.toml --out build/signoff/fqs -j 12 --record`` on
 build/fqs/6_final.odb after the closing ECO round (runs/fqs_route.rst,
@@ -191,7 +286,7 @@ misses are larger here, the flow's result stays the fifth run's layout
 choice.
 
 Top sign-off, fifth run: the sixth pass after its ECO stage
-=========================================================
+===========================================================
 
 ``signoff run signoff/fqs.toml --out build/signoff/fqs -j 6 --record`` on
 build/fqs/6_final.odb of the sixth pass after the ECO stage, its route and
@@ -241,7 +336,7 @@ report, build/fqs/5_5_repair.log). The fourth run's TT figures (port
 skew 63.2 ps at TT, hold at TT) rest on the same old view.
 
 Top sign-off, fourth run: the sixth pass's timing groups
-=======================================================
+========================================================
 
 ``signoff run signoff/fqs.toml --only timing --out build/signoff/fqs_p6_timing -j 12``
 on build/fqs/6_final.odb of the sixth pass (runs/fqs_route.rst: the top

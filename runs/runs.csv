@@ -136,3 +136,8 @@ fqs_eco_route_p7,fqs,5_3_eco,,,,,0,,ECO route of 3395 nets after net15524 unwire
 fqs_swap1_p7,fqs,5_4_swap,0.0093,0,0.0062,,,,first swaps: -30.1 ps to +9.3 ps SS with 11 cells to L; 2 clock-buffer input pins over the slew limit (344.0 and 322.9 ps)
 fqs_round_p7,fqs,5_5_eco,,,,,0,,closing round: register join; data repeater; clock repeater on clknet_2_3__leaf_clk_regs with 2 delay buffers (16.5 ps ahead of the mean est.); 63 nets routed clean in 6 iterations 45 min
 fqs_final_p7,fqs,6_final,0.0063,0,0.0062,,,,after swaps (-52.1 to +6.3 ps SS; 24 to SL) and port swaps (29 cells); 0 slew pins; not signed off
+fqs_bank_rebuild_s10,fqs_bank,6_final,0.0142,0,0.0093,,0,,partition built by make on a new machine (commit 5ff0680) in 38 min; sign-off tenth run SIGNOFF PASS with the ninth run's figures
+fqs_rebuild_p7,fqs,6_final,0.0063,0,0.0062,,0,,seventh pass built by make on a new machine (commit 5ff0680); every stage repeats the stage-by-stage build; routes 55/31/22 min at 12 threads
+fqs_signoff_r10,fqs,signoff,0.0063,0,0.0065,,0,4275.8,top sign-off tenth run: SIGNOFF FAIL on clocks only (port skew 66.1 ps SS on g_dispatch[0].u_dispatch.live against 58.8; clock slew 69.4 ps TT on two u_merge.g_fifo[4].g_entry[0] registers against 60); 28 checks pass
+fqs_rev2_p7,fqs_rev2,6_final,0.0235,0,0.0066,,0,,second revision built by make rev2 on the seventh pass (commit 5ff0680) in 1 h 06 min; rev2-checks PASS (pins, 107 of 25431 cells changed, regions 47.7/43.0/32.3%)
+fqs_rev2_signoff_p7,fqs_rev2,signoff,0.023454,0,0.00684,,0,4292.5,make signoff-rev2: SIGNOFF FAIL on clocks only (port skew 64.6 ps SS on g_dispatch[0].u_dispatch.live; clock slew 69.3 ps TT on two u_merge.g_fifo[4].g_entry[0] registers); 29 checks pass incl. frozen and drc

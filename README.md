@@ -9,7 +9,7 @@ credit-based lanes at the east edge. A barrier handshake on the south edge
 moves the current bucket. The design is built in ASAP7 at 850 MHz as eight
 copies of one hardened partition (`fqs_bank`) under a shared top (`fqs`).
 
-![Routed top level, sixth pass, from the RTL before commit fde3356: first revision after its ECO stage, closing round, threshold swaps and port swaps (make top-route-picture; flow/fqs/picture.py on build/fqs/6_final.def)](runs/fqs_route.png)
+![Routed top level, seventh pass, RTL of fde3356: first revision after its ECO stage, closing round, threshold swaps and port swaps, built by make at commit 5ff0680 (make top-route-picture; flow/fqs/picture.py on build/fqs/6_final.def)](runs/fqs_route.png)
 
 The ports and their behaviour are specified in `doc/interface.rst`, the
 units, pipeline, floorplan and clocking in `doc/plan.rst`, and the review
@@ -21,22 +21,25 @@ The RTL was last changed at commit fde3356: a configuration word's ops 0
 to 2 are judged from the third cycle after the word is taken, so that
 activations accepted in its own cycle and the cycle before are handled
 under the old configuration (doc/design_review.rst, F8). The testbench,
-coverage and mutant checks pass on that RTL (also in CI). The partition's
-RTL did not change; it was rebuilt by `make` from an empty build folder
-and signed off (SIGNOFF PASS, runs/fqs_bank_signoff.rst, ninth run).
+coverage and mutant checks pass on that RTL (also in CI).
 
-The top's seventh pass, from that RTL, reached its finished database
-(runs/fqs_route.rst, seventh pass, commit 303e8eb): detailed route, ECO
-stage and closing round all routed with no router violation, and after
-the last threshold swaps and the port swaps the finish reads +6.3 ps of
-setup at SS and +6.2 ps of hold at FF, with no pin over its slew limit.
-`signoff` has not been run on this layout, nor the own checks, the second
-revision or the hand-off views; until then neither revision is signed off
-on the RTL as it stands. The signed-off layouts of both revisions (sixth
-pass, sign-off's ninth run, and runs/fqs_rev2.rst) were built from the RTL
-before commit fde3356, stage by stage in a build folder that no longer
-exists; their figures below are marked "previous RTL". Release 1.0 is not
-declared, and signoff/pending lists every open item with its figure.
+On a new machine, `make bank-final` and `make top-views top-final` built
+both levels from an empty build folder at commit 5ff0680, and every stage
+repeated the earlier stage-by-stage build figure for figure
+(runs/fqs_route.rst, "The seventh pass built again by make"). The
+partition passes sign-off (SIGNOFF PASS, runs/fqs_bank_signoff.rst, tenth
+run). The first revision of the top does not. Sign-off's tenth run
+(runs/fqs_signoff.rst) passes 28 checks and fails only its clock checks:
+the dispatch `live` register is 66.1 ps ahead of the port registers' mean
+at SS (limit 58.8 ps), and two merge entry registers read 69.4 ps of clock
+slew at TT (limit 60 ps). The ECO stage's list of port registers misses
+the `live` register, and the closing round has no rule for that slew. The
+project's own checks pass on that layout. The second revision, built from
+it by `make rev2`, passes its own checks and fails sign-off on the same
+two clock items (runs/fqs_rev2.rst). Neither revision is signed off on
+the RTL as it stands, the hand-off views were not written from these
+layouts, and release 1.0 is not declared. signoff/pending lists every
+open item with its figure.
 
 ## Targets and results
 
@@ -53,22 +56,22 @@ runs/runs.csv lists every decisive run.
 | Mutants | signoff bars | top 96.7% and 95.0% (93.3% and 90.0% by the top's own bench alone); partition 93.3% and 90.0%; every survivor proved equivalent by a solver | signoff mutants (RTL of fde3356), runs/mutants.rst, `make formal-mutants` |
 | Partition cells | about 25,000 | 22,367 synthesized at `HEAD_DEPTH` = 6 | partition sign-off, ninth run |
 | Partition setup and hold, routed | met at SS and FF | +0.0142 ns setup (SS), +0.0093 ns hold (FF) | partition sign-off, ninth run |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | runs/fqs_bank_signoff.rst, ninth run (`make bank-final` from an empty folder, commit 2d4d869) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | runs/fqs_bank_signoff.rst, ninth and tenth runs (`make bank-final` from an empty folder, commits 2d4d869 and 5ff0680, same figures) |
 | Partition IR drop | 1.0% at most | 0.25% VDD, 0.27% VSS | partition sign-off, ninth run |
 | Partition utilization | 52% routed | 51.95% of the core | partition sign-off, fourth run (same floorplan) |
-| Top cells | about 16,000 | 15,738 synthesized (RTL of fde3356); previous RTL: 25,679 routed after the ECO stage and closing round | seventh pass; sixth pass |
+| Top cells | about 16,000 | 15,738 synthesized, 25,431 placed after the ECO stage, closing round and swaps (RTL of fde3356) | seventh pass; sign-off tenth run |
 | Top global route | no overflow | 209 of overflow before repair; setup -0.0032 ns (SS, one endpoint) and hold +0.013 ns (FF) after repair | seventh pass, 5_1_grt_route.log and 5_1_grt.log |
 | Top routed | no router violation | 0 after the detailed route (8 iterations, 1 h 08 min at 12 threads); previous RTL: 0 (44 iterations, 3 h 25 min) | seventh pass, 5_2_route.log; sixth pass |
-| Top setup and hold, routed | met at SS and FF | RTL of fde3356, finish stage (not sign-off): +0.0063 ns setup (SS), +0.0062 ns hold (FF); previous RTL: +0.011 ns setup (SS), +0.008 ns hold, at every corner and mode | sign-off ninth run (previous RTL) |
-| Top sign-off | SIGNOFF PASS | not run on the RTL of fde3356; previous RTL: SIGNOFF PASS, 29 checks | runs/fqs_signoff.rst, ninth run (previous RTL) |
-| Top IR drop | 1.5% at most | previous RTL: 0.60% VDD, 0.60% VSS | sign-off ninth run (previous RTL) |
-| Top clocks | port skew 58.8 ps, clock slew 60 ps at TT | previous RTL: port skew 48.1 ps (SS), clock slew 55.5 ps at TT | sign-off ninth run (previous RTL) |
-| Clock across levels | partitions within 5% of the period of the top | seventh pass, tree stage: partitions 15.6 ps after the top registers' mean at SS (estimate); previous RTL: +35.9 ps at SS, +17.0 ps TT, +7.6 ps FF against 58.8 ps | seventh pass 5_1_cts_tree.log; scripts/measure_clock.py on sign-off's ninth run (previous RTL) |
-| Flat timing, both levels | met | previous RTL: func SS +0.0025 ns setup, every mode and corner met | make own-checks on sign-off's ninth run (previous RTL) |
-| Second revision | SIGNOFF PASS; west and south pins unchanged, east pins in order, moved by the ceded width; at most 40% of the top's cells changed | previous RTL: SIGNOFF PASS, 30 checks; pin comparison PASS; 97 of 25,679 cells changed (0.4%) | runs/fqs_rev2.rst (previous RTL) |
-| Top regions | 50% routed (second revision) | previous RTL: west 48.4%, spine 42.6%, east 32.6% | make rev2-checks (previous RTL) |
+| Top setup and hold, routed | met at SS and FF | RTL of fde3356: +0.0063 ns setup (SS), +0.0065 ns hold (FF), met at every corner and mode | sign-off tenth run |
+| Top sign-off | SIGNOFF PASS | RTL of fde3356: SIGNOFF FAIL, 28 checks pass, clocks fail; previous RTL: SIGNOFF PASS, 29 checks | runs/fqs_signoff.rst, tenth run; ninth run (previous RTL) |
+| Top IR drop | 1.5% at most | 0.60% VDD, 0.60% VSS | sign-off tenth run |
+| Top clocks | port skew 58.8 ps, clock slew 60 ps at TT | RTL of fde3356: port skew 66.1 ps at SS (missed; 54.2 ps TT, 47.3 ps FF), clock slew 69.4 ps at TT on 2 pins (missed); previous RTL: 48.1 ps, 55.5 ps | sign-off tenth run; ninth run (previous RTL) |
+| Clock across levels | partitions within 5% of the period of the top | +18.7 ps at SS, +7.1 ps TT, +1.3 ps FF against 58.8 ps; sign-off levels check PASS | scripts/measure_clock.py (make own-checks) on sign-off's tenth run |
+| Flat timing, both levels | met | func SS +0.0063 ns setup, +0.0131 ns hold; func FF +0.0074 ns hold; shift met | make own-checks on sign-off's tenth run |
+| Second revision | SIGNOFF PASS; west and south pins unchanged, east pins in order, moved by the ceded width; at most 40% of the top's cells changed | RTL of fde3356: SIGNOFF FAIL, 29 checks pass, clocks fail as in the first revision; pin comparison PASS; 107 of 25,431 cells changed (0.4%); previous RTL: SIGNOFF PASS, 30 checks | runs/fqs_rev2.rst, seventh pass; previous RTL |
+| Top regions | 50% routed (second revision) | west 47.7%, spine 43.0%, east 32.3% | make rev2-checks (seventh pass) |
 | Outline | about 2.4:1, 120,000 um^2 at most | 536.112 x 223.560 um (2.40:1), 119,853 um^2 | top floorplan (unchanged since the fourth pass) |
-| SLVT share | 25% at most | partition 0%; previous RTL: top 0.5% (141 of 25,679 cells), second revision 0.6% | scripts/measure_slvt.py (make own-checks) |
+| SLVT share | 25% at most | partition 0%; top 0.1% (38 of 25,431 cells); second revision 0.1% (38 of 25,535) | scripts/measure_slvt.py (make own-checks, make rev2-checks) |
 
 The flow that builds the top is the one the seventh pass runs. It differs
 from the flow that built the signed-off sixth pass: `optimize_mirroring`
