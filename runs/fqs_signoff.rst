@@ -74,6 +74,15 @@ So the second register over the limit is most likely
 only the worst. The ECO stage delays early registers only, and no stage
 brings a late one forward.
 
+The ECO stage's repair was run again on the routed database with that
+fan-in list in place of the one path per output (build/s16/repair_probe.log,
+eco/repair.tcl changed in the work tree only and put back afterwards). It
+counted 1,929 port-register clock pins and chose the same 49 delay buffers:
+at that stage, before the closing round's clock repeater and delay buffers
+moved the mean, the ``live`` register is not more than 50 ps ahead. So the
+list alone does not mend the miss; the port skew has to be measured again
+after the closing round's clock edits, with late registers included.
+
 Clock slew at TT
 ----------------
 
