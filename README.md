@@ -32,8 +32,8 @@ run). The first revision of the top does not. Sign-off's tenth run
 (runs/fqs_signoff.rst) passes 28 checks and fails only its clock checks:
 the dispatch `live` register is 66.1 ps ahead of the port registers' mean
 at SS (limit 58.8 ps), and two merge entry registers read 69.4 ps of clock
-slew at TT (limit 60 ps). The ECO stage's list of port registers misses
-the `live` register, and the closing round has no rule for that slew. The
+slew at TT (limit 60 ps). No stage measures port skew after the closing
+round's clock edits, and the round has no rule for that slew. The
 project's own checks pass on that layout. The second revision, built from
 it by `make rev2`, passes its own checks and fails sign-off on the same
 two clock items (runs/fqs_rev2.rst). Neither revision is signed off on
