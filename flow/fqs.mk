@@ -327,10 +327,42 @@ $(TOP_DIR)/5_7_ports.odb: $(TOP_PORT_INPUT).odb $(TOP_PORT_SPEF) $(TOP_DIR)/stam
 	  ECO_PORT_SETUP_MARGIN=$(TOP_PORT_SETUP_MARGIN) ECO_PORT_PARTITION_MARGIN=$(TOP_PORT_PARTITION_MARGIN) \
 	  $(OPENROAD) eco/port_swap.tcl > $(TOP_DIR)/5_7_ports.log 2>&1
 
+# the clock closing stage (eco/clock_close.tcl): register clock-pin slew at TT and the port registers'
+# clock offsets from the mean at every corner, measured on the closing round's extracted route, then the
+# route of the nets that its edits touched. 1: the finish follows it; 0: the finish follows the port swaps.
+# Bars: offsets (ps) a little inside sign-off's 58.8 ps, slew (ps at TT) a little under its 60 ps.
+TOP_CLOCK_CLOSE ?= 1
+TOP_CLOSE_SKEW_BAR ?= 45
+TOP_CLOSE_SLEW_BAR ?= 56
+TOP_CLOSE_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
+TOP_CLOSE_ENV = $(TOP_ENV) $(TOP_LATE_ENV) MACRO_TT_LIB_FILES="$(BANK_LIB_TT)" \
+  TT_LIB_FILES="$(call corner_libs,TT) $(call slvt_libs,TT)" ECO_BUFFER_PERCENT=$(TOP_ECO_BUFFER_PERCENT) \
+  ECO_PARTITION_HOLD_MARGIN=$(TOP_ECO_PARTITION_HOLD_MARGIN) ECO2_WIRE_RC='$(TOP_ECO2_WIRE_RC)' \
+  CLOSE_SKEW_BAR=$(TOP_CLOSE_SKEW_BAR) CLOSE_SLEW_BAR=$(TOP_CLOSE_SLEW_BAR) CLOSE_SLEW_CELL=$(TOP_CLOSE_SLEW_CELL)
+$(TOP_DIR)/stamp/close: FORCE | $(BANK_LIB) $(BANK_LIB_FF) $(BANK_LIB_TT)
+	@$(call top_stamp,close,$(TOP_ECO_BUFFER_PERCENT) $(TOP_ECO_PARTITION_HOLD_MARGIN) $(TOP_ECO2_WIRE_RC) $(TOP_CLOSE_SKEW_BAR) $(TOP_CLOSE_SLEW_BAR) $(TOP_CLOSE_SLEW_CELL),eco/clock_close.tcl flow/fqs/grt_layers.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF) $(BANK_LIB_TT))
+
+$(TOP_DIR)/5_8_close.odb: $(TOP_DIR)/5_7_ports.odb $(TOP_PORT_SPEF) $(TOP_DIR)/stamp/close
+	$(TOP_CLOSE_ENV) INPUT=$< OUTPUT=$@ SPEF=$(TOP_PORT_SPEF) $(OPENROAD) eco/clock_close.tcl > $(TOP_DIR)/5_8_close.log 2>&1
+
+$(TOP_DIR)/5_8_eco.odb: $(TOP_DIR)/5_8_close.odb $(TOP_DIR)/stamp/route
+	ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) INPUT=$< OUTPUT=$@ \
+	  $(TOP_ROUTE) > $(TOP_DIR)/5_8_eco.log 2>&1
+
+# the clock measure alone, on the finished database's extraction (no edit, nothing written)
+top-clock-measure: $(TOP_DIR)/6_final.odb
+	$(TOP_CLOSE_ENV) CLOSE_MEASURE_ONLY=1 INPUT=$< SPEF=$(TOP_DIR)/6_final.spef $(OPENROAD) eco/clock_close.tcl \
+	  > $(TOP_DIR)/clock_measure.log 2>&1
+	grep '^close:' $(TOP_DIR)/clock_measure.log
+
+ifeq ($(TOP_CLOCK_CLOSE),1)
+TOP_FINISH_INPUT = $(TOP_DIR)/5_8_eco
+else
 TOP_FINISH_INPUT = $(TOP_DIR)/5_7_ports
+endif
 
 $(TOP_DIR)/stamp/finish: FORCE | $(BANK_LIB) $(BANK_LIB_FF)
-	@$(call top_stamp,finish,$(TOP_ECO_ROUND2),flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
+	@$(call top_stamp,finish,$(TOP_ECO_ROUND2) $(TOP_CLOCK_CLOSE),flow/fqs/finish.tcl $(TOP_SDC) $(BANK_LIB) $(BANK_LIB_FF))
 
 # fill and the hand-off netlist, DEF and parasitics beside the database
 $(TOP_DIR)/6_final.odb: $(TOP_FINISH_INPUT).odb $(TOP_DIR)/stamp/finish
@@ -342,7 +374,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/fqs/gds.py $(BANK_GDS)
 	$(TOP_ENV) CELL_GDS_FILES="$(TOP_CELL_GDS_FILES)" CELL_LEF_FILES="$(CELL_LEF_FILES) $(SLVT_LEF_FILE)" PARTITION_GDS_FILES="$(BANK_GDS)" \
 	  $(PYTHON_EXE) flow/fqs/gds.py $(TOP_DIR)/6_final.def $@ > $(TOP_DIR)/6_final_gds.log 2>&1
 
-.PHONY: top-cts top-grt top-route top-eco top-swap top-final top-route-picture
+.PHONY: top-cts top-grt top-route top-eco top-swap top-final top-route-picture top-clock-measure
 top-cts: $(TOP_DIR)/5_1_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb

@@ -100,7 +100,8 @@ kit comes from the OpenROAD flow's platform folder (`$FLOW_HOME`).
 | `make top-place` | the top from RTL through placement, with the partition's views |
 | `make top-eco` | the top's ECO stage: repair on the routed database's extracted wires, then the route of the nets that it touched |
 | `make top-swap` | the top's first threshold-swap stage (R to L) on the routed database's extracted wires; the swaps after the closing round (`TOP_ECO_ROUND2=1`, the default) may also take L cells to SL (`TOP_SWAP_SLVT=1`) |
-| `make top-final` | the top to its finished database and GDS: after the last swaps, the port swaps (eco/port_swap.tcl: paths from the input ports get the margin that flat timing takes from them), fill and the GDS merge |
+| `make top-final` | the top to its finished database and GDS: after the last swaps, the port swaps (eco/port_swap.tcl: paths from the input ports get the margin that flat timing takes from them), the clock closing stage (eco/clock_close.tcl, `TOP_CLOCK_CLOSE=1`: register clock-pin slew at TT and the port registers' clock offsets from the mean at every corner, measured on the extracted route and mended by clock buffers, then the route of the nets it touched), fill and the GDS merge |
+| `make top-clock-measure` | the clock closing stage's measurement alone on the finished top (eco/clock_close.tcl with `CLOSE_MEASURE_ONLY=1`; writes nothing) |
 | `make route-selftest` | the top's route stage on two bad cases (violations left; a stop on a pin without access point) with the router replaced by a stand-in, on the routed top (outside CI) |
 | `make twins-selftest` | the swap stage's comparison of a cell with its other threshold flavour, on good and bad pairs (in CI) |
 | `make bank-final` | the partition from RTL to its routed database, GDS, netlist and SPEF |
