@@ -124,7 +124,12 @@ $(BANK_DIR)/6_final.odb: $(BANK_DIR)/5_4_eco.odb $(BANK_DIR)/stamp/finish
 
 BANK_GDS_FILES = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
-$(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.odb flow/fqs_bank/gds.py
+# the GDS merge writes its date into the file, so a GDS written again is a new GDS to sign-off: the script
+# comes in through a content stamp, since a new checkout gives every file a new date
+$(BANK_DIR)/stamp/gds: FORCE
+	@$(call stamp,gds,,flow/fqs_bank/gds.py)
+
+$(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.odb $(BANK_DIR)/stamp/gds
 	CELL_GDS_FILES="$(BANK_GDS_FILES)" $(PYTHON_EXE) flow/fqs_bank/gds.py $(BANK_DIR)/6_final.def $@ \
 	  > $(BANK_DIR)/6_final_gds.log 2>&1
 

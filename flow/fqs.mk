@@ -370,7 +370,11 @@ $(TOP_DIR)/6_final.odb: $(TOP_FINISH_INPUT).odb $(TOP_DIR)/stamp/finish
 
 # the partition's cell takes its layout from the partition's own GDS; with BANK_GDS empty it stays an
 # empty cell, which GDS_ALLOW_EMPTY must then name
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/fqs/gds.py $(BANK_GDS)
+# the merge script through a content stamp, as the partition's (Makefile)
+$(TOP_DIR)/stamp/gds: FORCE
+	@$(call top_stamp,gds,,flow/fqs/gds.py)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_DIR)/stamp/gds $(BANK_GDS)
 	$(TOP_ENV) CELL_GDS_FILES="$(TOP_CELL_GDS_FILES)" CELL_LEF_FILES="$(CELL_LEF_FILES) $(SLVT_LEF_FILE)" PARTITION_GDS_FILES="$(BANK_GDS)" \
 	  $(PYTHON_EXE) flow/fqs/gds.py $(TOP_DIR)/6_final.def $@ > $(TOP_DIR)/6_final_gds.log 2>&1
 

@@ -125,7 +125,10 @@ REV2_FINISH_INPUT = $(REV2_DIR)/5_8_slew
 $(REV2_DIR)/6_final.odb: $(REV2_FINISH_INPUT).odb $(REV2_DIR)/stamp/finish
 	$(TOP_ENV) $(TOP_LATE_ENV) INPUT=$< OUTPUT=$@ $(OPENROAD) flow/fqs/finish.tcl > $(REV2_DIR)/6_final.log 2>&1
 
-$(REV2_DIR)/6_final.gds: $(REV2_DIR)/6_final.odb flow/fqs/gds.py $(BANK_GDS)
+$(REV2_DIR)/stamp/gds: FORCE
+	@$(call rev2_stamp,gds,,flow/fqs/gds.py)
+
+$(REV2_DIR)/6_final.gds: $(REV2_DIR)/6_final.odb $(REV2_DIR)/stamp/gds $(BANK_GDS)
 	$(TOP_ENV) CELL_GDS_FILES="$(TOP_CELL_GDS_FILES)" CELL_LEF_FILES="$(CELL_LEF_FILES) $(SLVT_LEF_FILE)" PARTITION_GDS_FILES="$(BANK_GDS)" \
 	  $(PYTHON_EXE) flow/fqs/gds.py $(REV2_DIR)/6_final.def $@ > $(REV2_DIR)/6_final_gds.log 2>&1
 
