@@ -405,9 +405,9 @@ Faults that a run found after the reviews, with what now covers them.
        they reached their banks, so they survived it.
      - serious
      - Changed in the RTL: ``fqs_config`` judges ops 0 to 2 from the third
-       cycle after the word is taken (commit fde3356). Open until the top
-       is laid out again from that RTL and signed off (pending row
-       rtl_after_layout).
+       cycle after the word is taken (commit fde3356). Both revisions are
+       laid out from that RTL and signed off (runs/fqs_signoff.rst,
+       eleventh run; runs/fqs_rev2.rst).
      - ``+test=config``: activations on lanes 1 to 7 taken 0 to 3 cycles
        before a word of each op, one activation on lane 0 taken 1 to 4
        cycles before it, lane 0 backed up behind contention for one bank,
@@ -432,3 +432,18 @@ Faults that a run found after the reviews, with what now covers them.
      - minor
      - None. The RTL and the specification are unchanged.
      - Not covered by any test.
+   * - F10
+     - The closing ECO round balanced its clock repeater's registers with
+       delay buffers timed on estimated clock wires (16.5 ps ahead of the
+       mean); on the route, port registers below them read up to 59.6 ps
+       late at SS, a register on the repeater's near side 66.1 ps ahead,
+       and two merge entry registers 69.4 ps of clock slew at TT, so the
+       seventh pass failed sign-off's clock checks (tenth run).
+     - serious
+     - The clock closing stage (eco/clock_close.tcl, commit a123ea0)
+       measures both on the extracted route at SS, TT and FF, to sign-off's
+       figures, and mends them by clock buffers before the finish; the
+       route of its 8 nets was clean. Its new delay buffers leave hold at
+       FF at +0.8 ps into ``g_dispatch[0].u_dispatch.live``.
+     - runs/fqs_route.rst, "Clock closing stage on the seventh pass";
+       ``make top-clock-measure``; runs/fqs_signoff.rst, eleventh run

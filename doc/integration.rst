@@ -10,15 +10,14 @@ same timing constraints. This note gives what chip integration needs to place,
 connect, time and check the block. The behaviour at the ports is given in the
 interface specification.
 
-The figures below come from the runs named beside them, on the RTL before
-commit fde3356, which changed when a configuration word is applied (the
-interface, pins, constraints and timing budgets are the same). The first
-revision is the sixth pass after its ECO stage, closing round, threshold
-swaps and port swaps (SIGNOFF PASS, top sign-off's ninth run), and the
-second revision is built from it by ``make rev2`` (SIGNOFF PASS,
-runs/fqs_rev2.rst). Neither revision has been laid out from the RTL of
-commit fde3356 yet, so the hand-off views of the current RTL are still to
-come, and their figures will replace these.
+The figures below come from the runs named beside them, on the RTL of
+commit fde3356 and the flow of commit a123ea0. The first revision is the
+seventh pass after its ECO stage, closing round, threshold swaps, port
+swaps and clock closing stage (SIGNOFF PASS, top sign-off's eleventh run),
+and the second revision is built from it by ``make rev2`` (SIGNOFF PASS,
+runs/fqs_rev2.rst, "On the seventh pass with the clock closing stage").
+The hand-off views are those that ``make handoff-views`` wrote from these
+two layouts.
 
 Revisions
 ---------
@@ -40,11 +39,11 @@ east pins, x                        535.920 to 536.112 um       519.720 to 519.9
 west and south pins                 as listed below             identical
 M7 supply straps (VDD, VSS)         99 of each, x = 2.808 to    96 of each, x = 2.808 to
                                     535.252 um                  519.052 um
-top cells added, moved or removed   none                        97 of 25,679 (0.4%,
+top cells added, moved or removed   none                        103 of 25,434 (0.4%,
                                                                 ``changes.txt``)
 ==================================  ==========================  ==========================
 
-The first revision's figures are those of the routed sixth pass
+The first revision's figures are those of the routed seventh pass
 (runs/fqs_route.rst), and the second revision's those that
 ``eco/cede_strip.py`` wrote on that database (its log:
 ``eco: reserved strip from x = 518.832 to 535.032 um, 16.200 um or 3.02% of
@@ -104,17 +103,18 @@ its own.
 ==================  ==============  ==============  ==============
 Latency at ``clk``  SS              TT              FF
 ==================  ==============  ==============  ==============
-first revision      366 to 511 ps   284 to 404 ps   237 to 341 ps
-second revision     366 to 517 ps   284 to 409 ps   237 to 347 ps
+first revision      336 to 529 ps   260 to 420 ps   216 to 357 ps
+second revision     338 to 530 ps   261 to 422 ps   217 to 358 ps
 ==================  ==============  ==============  ==============
 
 The figures are the rising-edge latencies from ``clk`` to the top's own
 register clock pins, least and most, from the ``report_clock_latency``
-lines of each model's log (``make handoff-views`` on the sixth pass's
-first revision and on the second revision built from it). The partitions'
-registers are clocked at 541 to 599 ps at SS, their mean 35.9 ps after the
-mean of the top's registers (``make own-checks``, scripts/measure_clock.py
-on the first revision's sign-off parasitics).
+lines of each model's log (``make handoff-views`` on the seventh pass's
+first revision and on the second revision built from it); the models are
+timed without derates. The partitions' registers are clocked at 491 to
+537 ps at SS, their mean 19.1 ps after the mean of the top's registers
+(496.0 ps; ``make own-checks``, scripts/measure_clock.py on the first
+revision's sign-off parasitics, eleventh run).
 
 Port budgets
 ------------
@@ -145,11 +145,15 @@ reset synchronizer is bounded to 500 ps in functional mode.
 
 The reference register differs between the two ways the block is timed.
 On the top with the partitions' timing models, which hold no register, the
-mean is that of the top's own 5,356 registers: 535.2 ps at SS. Flat, with
-the partitions' 36,792 registers as well, it is 566.6 ps, and the
-reference's late arrival lies 34.6 ps later, so each input has 34.6 ps
-less time flat and each output as much more. The first revision meets its
-input budgets both ways (flat timing in ``make own-checks``). A chip flow
+mean is that of the top's own registers: 496.0 ps at SS over 5,358
+register clock pins. Flat, the partitions' 36,792 registers join it, and
+their mean lies 19.1 ps later (scripts/measure_clock.py, eleventh
+sign-off run), so the reference comes later, each input has less time
+flat and each output as much more; on the sixth pass, where the
+partitions lagged by 35.9 ps, the reference's late arrival lay 34.6 ps
+later flat, a figure not measured again on this layout. The first
+revision meets its input budgets both ways (flat timing in ``make
+own-checks``). A chip flow
 that times the block by its Liberty model sees the top's view of it; the
 models' clock-to-port arcs are absolute and need no reference register.
 
@@ -172,9 +176,9 @@ reset bypass the synchronizer, and low in functional operation together with
 ``scan_en``. Every stage of a chain inverts, since the kit's scan flip-flop
 has only an inverted output, so a chain inverts when its length is odd.
 Shift runs at 100 MHz. In the first revision's final netlist the 16 chains
-hold 2,629 to 2,631 flip-flops each (26.3 us of shift), six of them
+hold 2,630 to 2,631 flip-flops each (26.3 us of shift), four of them
 inverting, as the scan shift simulation traced them (``make own-checks``
-on the sixth pass's first revision). The second revision adds and removes
+on the seventh pass's first revision). The second revision adds and removes
 no flip-flop, so its chains are the same; its own simulation has not been
 run.
 
@@ -195,8 +199,8 @@ partition. Their sum is counted from the M7 straps, so the drop of the chip's
 grid down to the straps comes on top and belongs to the chip's budget.
 In the first revision the top level drops 0.60% on VDD (4.21 mV) and 0.60% on VSS
 (4.23 mV), and each partition 0.25% on VDD and 0.27% on VSS, 0.87% in all
-on the worse rail (the ``ir`` checks of the top's eighth and the
-partition's sixth sign-off run; the SRAMs' power is their Liberty figure,
+on the worse rail (the ``ir`` checks of the top's and the partition's
+eleventh sign-off runs; the SRAMs' power is their Liberty figure,
 so these are estimates). The second revision's top level drops the same,
 0.60% on each rail (its own sign-off run).
 
@@ -252,20 +256,25 @@ partition's views, and of the models built on them, is an estimate.
 Open items
 ----------
 
-- Neither revision is laid out from the current RTL (commit fde3356). The
-  signed-off layouts of the RTL before it (first revision: ninth sign-off
-  run, 29 checks; second revision: 30 checks) were made by the flow's
-  stages one at a time in a build folder, and no ``make signoff`` from an
-  empty build folder has been completed. The partition, whose RTL did not
-  change, is rebuilt by make from an empty folder and signed off
-  (partition sign-off, ninth run).
-- Flat timing across both levels (the project's own check) passes on the
-  first revision with +2.5 ps of setup at SS, on a path from ``scan_in[11]``
-  into a partition; it has not been run on the second revision.
+- Both revisions were built by make, but not by one ``make signoff`` from
+  an empty build folder: both levels were built from an empty folder at
+  commit 5ff0680, and the clock closing stage, the finish, the second
+  revision and the views continued from those stage databases at commit
+  a123ea0. Release 1.0 is not declared.
+- The first revision holds hold at FF by +0.8 ps, in sign-off and in flat
+  timing, on the path from a partition's ``out_credit[3]`` into the
+  dispatch ``live`` register, whose clock the clock closing stage delays
+  to bring it within the port-skew limit. The second revision's repair
+  takes that path to more; its worst hold at FF is +6.4 ps.
+- Flat timing across both levels (the project's own check) has been run
+  on the first revision only: functional setup +14.4 ps at SS, hold
+  +13.1 ps at SS and +0.8 ps at FF.
 - The top's own regions stay under 50% utilization in the second revision
-  (the ceded strip lies outside them), against the specification's 50%.
-- 141 of the first revision's top cells (0.5%) are SL cells, put there by
-  the threshold swaps after the route; the second revision has 146 (0.6%).
+  (47.7%, 43.0%, 32.3%: the ceded strip lies outside them), against the
+  specification's 50%.
+- 38 of the first revision's top cells (0.1%) are SL cells, put there by
+  the threshold swaps after the route; the second revision has the same
+  38.
 - Both SDC files read ``/opt/signoff/sdc.tcl`` for the mean clock arrival
   at the block's registers (``at_mean_arrival``). A chip flow without that
   script must replace the reference with the figure that it gives on the

@@ -554,3 +554,20 @@ about 14 min) gave the ninth run's figures to the last digit::
 
     SIGNOFF PASS fqs_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     figures: ... synth_cells=22367 ... cell_area_um2=3847.9 wire_length_um=2.2255e+05 power_mw=54.342 period_ns=1.176 setup_slack_ns=0.014228 hold_slack_ns=0.009278 ...
+
+Eleventh run: the same layout, its GDS written again
+----------------------------------------------------
+
+In a new checkout ``make top-final`` wrote the partition's GDS again from
+the tenth run's database: the GDS rule named ``flow/fqs_bank/gds.py``
+itself, whose date a new checkout makes newer, and the merge writes its
+date into the file, so the top's sign-off found no partition run on that
+GDS (``levels``; runs/fqs_signoff.rst, eleventh run). Sign-off again
+(``signoff run signoff/fqs_bank.toml --out build/signoff/fqs_bank -j 8
+--record``, 12 min) gave the tenth run's figures::
+
+    SIGNOFF PASS fqs_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=22367 ... cell_area_um2=3847.9 wire_length_um=2.2255e+05 power_mw=54.342 period_ns=1.176 setup_slack_ns=0.014228 hold_slack_ns=0.009278 ...
+
+The GDS rules of both levels now take their scripts through content
+stamps, as the other stages do.

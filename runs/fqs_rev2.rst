@@ -418,3 +418,28 @@ The revision keeps the first revision's two clock misses
 (runs/fqs_signoff.rst, tenth run), since its ECO does not touch those
 clock nets; every other check passes, setup +23.5 ps and hold +6.8 ps
 among them. The hand-off views were not written from these layouts.
+
+On the seventh pass with the clock closing stage
+------------------------------------------------
+
+``make rev2`` (THREADS=8, routes at 12 threads) built the second revision
+again from the first revision with the clock closing stage (commit
+a123ea0), in 58 min: the cut, its repair and a route without violation
+(8,589 657 401 54 44 37 37 3 0; 23 min 48 s), the swaps, the closing round
+and its route (19 min 33 s), the port and slew swaps, and the finish at
++27.0 ps setup (SS) and +6.1 ps hold (FF). ``make rev2-checks`` passes:
+east pins 265 of 265 moved by exactly 16.200 um, west and south pins
+unchanged, 103 of 25,434 cells added, moved or removed (0.4%), regions
+west 47.7%, spine 43.0%, east 32.3%, SLVT 0.1% (38 of 25,535).
+
+``make signoff-rev2 SIGNOFF_JOBS=5`` on it (46 min, beside the first
+revision's run)::
+
+    port_skew/func/SS/clk pass 0.044154 ns (at most 0.0588), _24022_/CLK at 0.4518, mean 0.4959; 0 of 1928 port registers over
+    slew/func/TT pass 47.786 ps (at most 60), next_half_q[50]/CLK; 0 of 5358 pins over
+    frozen ports, logic, clock_tree, pin_order: 0 changes each
+    figures: ... cell_area_um2=4292.1 wire_length_um=6.7997e+05 power_mw=448.49 period_ns=1.176 setup_slack_ns=0.026957 hold_slack_ns=0.006363 ... eco_changed_share=0.0040497
+    SIGNOFF PASS fqs_rev2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The revision's own repair gives the ``live`` register's hold path its
+margin again: hold reads +6.4 ps at FF, on another path.

@@ -1,3 +1,59 @@
+Top sign-off, eleventh run: the seventh pass with the clock closing stage
+==========================================================================
+
+The seventh pass's layout of the tenth run, with the clock closing stage
+(eco/clock_close.tcl, commit a123ea0; runs/fqs_route.rst, "Clock closing
+stage on the seventh pass") between the port swaps and the finish, built
+by ``make top-final`` from the stage database of the tenth run's build.
+
+A first run (``signoff run signoff/fqs.toml --out build/signoff/fqs -j 3
+--record``, 62 min) passed every check but one, clocks among them::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail fqs_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL fqs (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make top-final`` had written the partition's GDS again from the same
+database, since the GDS rule names ``flow/fqs_bank/gds.py`` itself and
+the script's date in a new checkout is newer than the GDS; the merge
+writes its date into the file, so the partition's sign-off no longer
+named this GDS, and the top's power left the partitions out (13.7 mW).
+The partition was signed off again on it (runs/fqs_bank_signoff.rst,
+eleventh run, SIGNOFF PASS with the tenth run's figures), and the top's
+run repeated (``-j 5``, 43 min, beside the second revision's)::
+
+    PASS  clocks       10 of 10 items passed, 635 s
+    PASS  mutants      2 of 2 items passed, 1975 s
+    PASS  drc          3 of 3 items passed, 2568 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... synth_cells=15730 ... cell_area_um2=4275.8 wire_length_um=6.874e+05 power_mw=448.48 period_ns=1.176 setup_slack_ns=0.014427 hold_slack_ns=0.000795 ...
+    SIGNOFF PASS fqs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The clock items (build/signoff/fqs/report.json)::
+
+    port_skew/func/SS/clk pass 0.044626 ns (at most 0.0588), _24022_/CLK at 0.4514, mean 0.496; 0 of 1928 port registers over
+    port_skew/func/TT/clk pass 0.03576 ns (at most 0.0588), u_merge.g_fifo[6].read_q[0]/CLK at 0.413, mean 0.3772; 0 of 1928 port registers over
+    port_skew/func/FF/clk pass 0.032561 ns (at most 0.0588), u_merge.g_fifo[6].read_q[0]/CLK at 0.3435, mean 0.3109; 0 of 1928 port registers over
+    slew/func/TT pass 47.137 ps (at most 60), next_half_q[50]/CLK; 0 of 5358 pins over
+
+Setup is +14.4 ps at SS (was +6.3). Hold is +0.8 ps at FF and +7.2 ps at
+TT, on the path from the partition output ``out_credit[3]`` into
+``g_dispatch[0].u_dispatch.live``, whose clock the stage's two delay
+buffers made later; the tenth run read +6.5 ps at FF. IR drop 0.60% on
+VDD and VSS, power 448.5 mW, coverage 99.7% of lines and 99.3% of
+branches, mutants 96.7% and 95.0%, DRC (258 rules) and LVS clean.
+
+``make own-checks`` on this layout and the sign-off's netlists and
+parasitics (build/s17/own.log) passes every item::
+
+    utilization: region west  47.6%   spine 42.5%   east 32.2%   limit 50%   pass
+    slvt: SLVT share 0.1% (38 of 25434)   limit 25%   pass
+    clock: partition offset func SS  +19.1 ps   TT +7.4 ps   FF +1.6 ps   limit 58.8 ps   pass
+    scan: PASS 2 chains, PASS 16 chains (2,630 to 2,631 flops, 4 inverting); four_state: PASS
+    flat: func SS setup 14.4 ps, hold 13.1 ps; func FF setup 230.7 ps, hold 0.8 ps; shift SS hold 16.9 ps, FF hold 0.8 ps
+    own-checks: PASS
+
 Top sign-off, tenth run: the seventh pass
 =========================================
 

@@ -141,3 +141,8 @@ fqs_rebuild_p7,fqs,6_final,0.0063,0,0.0062,,0,,seventh pass built by make on a n
 fqs_signoff_r10,fqs,signoff,0.0063,0,0.0065,,0,4275.8,top sign-off tenth run: SIGNOFF FAIL on clocks only (port skew 66.1 ps SS on g_dispatch[0].u_dispatch.live against 58.8; clock slew 69.4 ps TT on two u_merge.g_fifo[4].g_entry[0] registers against 60); 28 checks pass
 fqs_rev2_p7,fqs_rev2,6_final,0.0235,0,0.0066,,0,,second revision built by make rev2 on the seventh pass (commit 5ff0680) in 1 h 06 min; rev2-checks PASS (pins, 107 of 25431 cells changed, regions 47.7/43.0/32.3%)
 fqs_rev2_signoff_p7,fqs_rev2,signoff,0.023454,0,0.00684,,0,4292.5,make signoff-rev2: SIGNOFF FAIL on clocks only (port skew 64.6 ps SS on g_dispatch[0].u_dispatch.live; clock slew 69.3 ps TT on two u_merge.g_fifo[4].g_entry[0] registers); 29 checks pass incl. frozen and drc
+fqs_close_p7,fqs,6_final,0.0144,0,0.0008,,0,,seventh pass with the clock closing stage (commit a123ea0): 1 slew buffer, 1 round delay buffer removed, 3 delay buffers; 8 nets routed clean in 17 min at 12 threads; port skew -44.6/+40.5 ps SS, clock slew 47.1 ps TT
+fqs_bank_signoff_r11,fqs_bank,signoff,0.014228,0,0.009278,,0,3847.9,partition sign-off eleventh run on its GDS written again from the same database: SIGNOFF PASS with the tenth run's figures
+fqs_signoff_r11,fqs,signoff,0.014427,0,0.000795,,0,4275.85,top sign-off eleventh run: SIGNOFF PASS 29 checks (port skew 44.6 ps SS, clock slew 47.1 ps TT, IR 0.60%, power 448.5 mW); a first run failed levels only (partition GDS written again)
+fqs_rev2_p7c,fqs_rev2,6_final,0.0270,0,0.0061,,0,,second revision built by make rev2 on the first revision with the clock closing stage in 58 min; rev2-checks PASS (103 of 25434 cells changed, regions 47.7/43.0/32.3%)
+fqs_rev2_signoff_p7c,fqs_rev2,signoff,0.026957,0,0.006363,,0,4292.1,make signoff-rev2: SIGNOFF PASS 30 checks (frozen 0 changes, port skew 44.2 ps SS, clock slew 47.8 ps TT)
